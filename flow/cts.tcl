@@ -156,7 +156,14 @@ report_cts -out_file $report_dir/4_cts_tree.rpt
 # after its first few hundred passes (cts_2), so it is held to the worst tenth, ten passes each.
 set hold_margin 15
 repair_timing -setup -repair_tns 10 -max_passes 10 -verbose
+
+# hold buffers
+# The platform bars every fractional-drive cell, the delay cells too, and the first pass took
+# 12,377 buffers of full drive for hold, 4,911 of them in the memory channels. The delay
+# cells are freed for hold repair alone, which then picks the slowest for its area.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -verbose
+puts "hold buffers: [rsz::hold_buffer_count]"
 
 join_fence_groups
 detailed_placement -max_displacement {1000 200}

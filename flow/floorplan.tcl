@@ -124,6 +124,18 @@ set tag_low [expr {min([[[dict get $tags 0] getBBox] yMin], [[[dict get $tags 1]
 set channel_blockage [odb::dbBlockage_create $block $tag_left $tag_low $tag_right [$core yMax]]
 $channel_blockage setMaxDensity 30
 
+# data channels
+# A trial placement packed the two inner data channels to over half their area, mostly with
+# logic that is not tied to the memory pins, and its global route overflowed by 18,319 edges
+# there along the pin edges. A partial blockage keeps each channel for the pins, the read and
+# write registers and later the hold buffers.
+foreach {west east} [list [dict get $data 0,0] [dict get $data 1,0] [dict get $data 0,1] [dict get $data 1,1] \
+    [dict get $data 0,2] [dict get $data 1,2] [dict get $data 0,3] [dict get $data 1,3]] {
+  set low [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+  set blockage [odb::dbBlockage_create $block [[$west getBBox] xMax] $low [[$east getBBox] xMin] [$core yMax]]
+  $blockage setMaxDensity 25
+}
+
 # taps and rows
 tapcell -distance 25 -tapcell_master $platform(tap_cell) -endcap_master $platform(tap_cell) \
   -halo_width_x $halo -halo_width_y $halo

@@ -3,25 +3,52 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage $build_dir/4_cts.odb 1
 pad_wide_cells
 
-# global route
+# runs the global router and returns its total overflow
 # Overflow is reported and kept, not fatal, so that a congested database still reaches a
 # layout and every check downstream. With extra iterations the router drops the trunk rule
 # from one congested trunk at a time and starts them again, which did not end in the first
 # pass, so there are none.
+proc route_globally {args} {
+  utl::redirectStringBegin
+  global_route -allow_congestion -congestion_iterations 0 -verbose {*}$args
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    error "no overflow total in the global router's report"
+  }
+  return $overflow
+}
+
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_iterations 0 -congestion_report_file $report_dir/5_1_congestion.rpt \
-  -verbose
+set overflow [route_globally -congestion_report_file $report_dir/5_1_congestion.rpt]
+puts "global route overflow: $overflow"
 
 # repair on global-route parasitics
 # With overflow some nets have no complete global route. Repair then stopped on them
 # (RSZ-0074 on scan_out[0] in the first pass), and the incremental route after it ran for
-# nine minutes without end. Until the floorplan routes without overflow the stage only
-# routes, and the tree stage's repair stands.
-set repair_note "repair on global-route parasitics not run, the route has overflow"
+# nine minutes without end, so repair runs only on a route without overflow.
+estimate_parasitics -global_routing
+if {$overflow == 0} {
+  set repair_note "repair on global-route parasitics"
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 10 -max_passes 10 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+  estimate_parasitics -global_routing
+} else {
+  set repair_note "repair on global-route parasitics not run, the route has overflow"
+}
 check_placement -verbose
 
-estimate_parasitics -global_routing
 set report [open $report_dir/5_1_global_route.rpt w]
+puts $report "global route overflow: $overflow"
 puts $report $repair_note
 puts $report [format "setup slow: wns %.1f ps, tns %.1f ps" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]

@@ -73,5 +73,8 @@ report_checks -path_delay max -corner slow -group_path_count 5 > $report_dir/3_p
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_drv.rpt
 
 # congestion trial
-# a global route of the placed cells, kept out of the checkpoint
-global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
+# a global route of the placed cells, kept out of the checkpoint, without extra iterations,
+# so that its overflow compares placements as first routed
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -congestion_iterations 0 -verbose \
+  -congestion_report_file $report_dir/3_place_congestion.rpt

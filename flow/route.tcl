@@ -6,11 +6,14 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
-# On the congested floorplan the router's first pass took about an hour on 4 threads and
-# left over 44,000 markers, so the first full pass stops after it and what is left stands
-# in the marker count
-detailed_route -droute_end_iter 0 -output_drc $report_dir/5_route_drc.rpt -output_maze $report_dir/5_route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
+# the router's passes are capped, so that a congested database still reaches a layout, and
+# what is left stands in the marker count
+set end_iteration 30
+if {[info exists ::env(VDC_DR_END_ITER)] && $::env(VDC_DR_END_ITER) ne ""} {
+  set end_iteration $::env(VDC_DR_END_ITER)
+}
+detailed_route -droute_end_iter $end_iteration -output_drc $report_dir/5_route_drc.rpt \
+  -output_maze $report_dir/5_route_maze.log -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets after detailed routing"
 }

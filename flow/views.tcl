@@ -22,7 +22,10 @@ if {$view eq "abstract"} {
   foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
-  write_abstract_lef $view_dir/vdc.lef
+  # the default bloats each shape's obstruction. In the first pass the abstract had 2,323
+  # M7 obstructions on reserved tracks while the database had no shape on them, taken to be
+  # the M7 wires beside the tracks bloated over them, so the shapes are written unbloated
+  write_abstract_lef -bloat_factor 0 $view_dir/vdc.lef
 
   # no M7 shape of the abstract may touch a reserved track
   lassign $platform(reserved_m7) offset pitch width
