@@ -156,7 +156,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) views || status=1; \
 	signoff run signoff/vdc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) rules || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks VDC_SKEW_SPEF=$(VIEWS)/vdc_slow.spef || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed database
