@@ -31,4 +31,7 @@ pass_1    f5259e4  placement       -65  -41    n/a  n/a      n/a 23,918 first fu
 pass_1    f5259e4  tree, hold      -72  -37    +5   n/a      n/a n/a    12,377 hold buffers, pass_1.rst
 pass_1    f5259e4  global route    -154 -96    +3   21,996   n/a n/a    no repair on route parasitics, pass_1.rst
 pass_1    f5259e4  sign-off        -162 -147   -5   21,996   48k 25,358 one routing pass, SIGNOFF FAIL, pass_1.rst
+place3b   f19e0f7  placement       -192 -222   n/a  18,319   n/a 24,091 func mode, flow of the first pass on a new machine, place_3.rst
+place3d   f19e0f7* placement       -170 -217   n/a  15,287   n/a 24,179 global placement density 0.48, place_3.rst
+place3s   f19e0f7* placement       -83  -56    n/a  18,019   n/a 24,145 band 20 um at 30% under the memory row, place_3.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
