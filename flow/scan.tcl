@@ -298,11 +298,13 @@ if {$scan_step eq "swap"} {
     set buffer [add_cell BUFx2_ASAP7_75t_L "scan_out_buffer_$index" [[lindex $chain end] getLocation]]
     [$buffer findITerm A] connect $previous
     # synthesis ties every constant output to one net, so the port's old net can still drive
-    # other ports (AXI address, length and burst bits) and must not carry the chain
+    # other ports (AXI address, length and burst bits) and must not carry the chain. It is
+    # renamed too, since a written netlist would join a net named scan_out[N] to that port.
     set net [$block findNet "scan_out\[$index\]"]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_out\[$index\]"]
     } else {
+      $net rename "scan_out_tie_$index"
       set net [odb::dbNet_create $block "scan_out_chain_$index"]
     }
     $port connect $net

@@ -64,6 +64,12 @@ read_slang --top $top {*}$overrides --keep-hierarchy --ignore-assertions {*}$sou
 setattr -unset init
 hierarchy -check -top $top
 
+# arrays to flip-flops, without widening
+# Widening names a register by a group of entries (queue entry 16 came out as info[1]),
+# and the comparison with the RTL then paired it with entry 1.
+yosys proc
+memory -nowiden
+
 # generic synthesis, hierarchy kept
 synth -top $top -run :fine
 synth -top $top -run fine:check -noabc
