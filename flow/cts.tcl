@@ -39,8 +39,12 @@ puts "memory clock pins set aside: [expr {[llength $memory_pins] / 2}]"
 # that it cannot find a master for, and stops (CTS-0118)
 repair_clock_inverters
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_options {}
+if {[info exists ::env(VDC_CTS_ARGS)]} {
+  set tree_options $::env(VDC_CTS_ARGS)
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
 # walks a clock from its port through buffers, inverters and clock gates, and returns
 # {net gated} pairs for every net of the tree, where gated means behind a clock gate

@@ -6,9 +6,10 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
-# the router's passes are capped, so that a congested database still reaches a layout, and
-# what is left stands in the marker count
-set end_iteration 30
+# The router's passes are capped, so that a congested database still reaches a layout
+# within a working day, and what is left stands in the marker count. On the first pass's
+# floorplan the first pass alone took 34 minutes on 8 threads.
+set end_iteration 5
 if {[info exists ::env(VDC_DR_END_ITER)] && $::env(VDC_DR_END_ITER) ne ""} {
   set end_iteration $::env(VDC_DR_END_ITER)
 }
