@@ -4,31 +4,13 @@ load_stage $build_dir/3_1_global_place.odb
 pad_wide_cells
 
 # partial blockages
-# the detailed placer's row check fails on endcaps under a partial blockage, so each such
-# blockage is cut back in x to clear the endcaps and taps inside it
+# They steer global placement only. The detailed placer takes them as full blockages, so it
+# failed on endcaps under them in the first pass and, with the data channel blockages, on
+# 2,373 cells that it could not move out of the channels.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] >= 100.0 || [$blockage getInstance] ne "NULL"} continue
-  set box [$blockage getBBox]
-  set x0 [$box xMin]
-  set x1 [$box xMax]
-  set centre [expr {($x0 + $x1) / 2}]
-  foreach inst [$block getInsts] {
-    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set cell [$inst getBBox]
-    if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
-    if {([$cell xMin] + [$cell xMax]) / 2 < $centre} {
-      set x0 [expr {max($x0, [$cell xMax])}]
-    } else {
-      set x1 [expr {min($x1, [$cell xMin])}]
-    }
-  }
-  set density [$blockage getMaxDensity]
-  set y0 [$box yMin]
-  set y1 [$box yMax]
-  odb::dbBlockage_destroy $blockage
-  if {$x1 > $x0} {
-    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
+  if {[$blockage getMaxDensity] < 100.0 && [$blockage getInstance] eq "NULL"} {
+    odb::dbBlockage_destroy $blockage
   }
 }
 estimate_parasitics -placement
