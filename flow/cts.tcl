@@ -39,7 +39,11 @@ puts "memory clock pins set aside: [expr {[llength $memory_pins] / 2}]"
 # that it cannot find a master for, and stops (CTS-0118)
 repair_clock_inverters
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tree_options {}
+# The tree builder keeps its branch buffers off the memories by default, and then hung the
+# sinks in the west channel on a 114 um wire from a buffer under the tag memories. Placed
+# freely and legalized after, the tree on the same placement gave 42 ps more setup slack,
+# 23 ps less skew and 1,400 fewer overflowed global-route edges.
+set tree_options {-no_obstruction_aware}
 if {[info exists ::env(VDC_CTS_ARGS)]} {
   set tree_options $::env(VDC_CTS_ARGS)
 }
