@@ -171,7 +171,12 @@ repair_timing -setup -repair_tns 10 -max_passes 10 -verbose
 # cells are freed for hold repair alone, which then picks the slowest for its area.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -verbose
-puts "hold buffers: [rsz::hold_buffer_count]"
+# the repair's own count and table gave 460 where the database held 6,799, so they are counted here
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+puts "hold buffers in the database: $hold_buffers"
 
 join_fence_groups
 detailed_placement -max_displacement {1000 200}
