@@ -24,11 +24,16 @@ set overflow [route_globally -congestion_report_file $report_dir/5_1_congestion.
 puts "global route overflow: $overflow"
 
 # repair on global-route parasitics
-# With overflow some nets have no complete global route. Repair then stopped on them
-# (RSZ-0074 on scan_out[0] in the first pass), and the incremental route after it ran for
-# nine minutes without end, so repair runs only on a route without overflow.
+# On the first pass's route, with 21,996 overflowed edges, repair stopped on a net without a
+# complete route (RSZ-0074 on scan_out[0], then shared with 15 tied outputs) and the
+# incremental route after it ran for nine minutes without end. Repair is left out above
+# 5,000 overflowed edges, a quarter of that.
 estimate_parasitics -global_routing
-if {$overflow == 0} {
+set repair_overflow 5000
+if {[info exists ::env(VDC_GR_REPAIR_OVERFLOW)] && $::env(VDC_GR_REPAIR_OVERFLOW) ne ""} {
+  set repair_overflow $::env(VDC_GR_REPAIR_OVERFLOW)
+}
+if {$overflow <= $repair_overflow} {
   set repair_note "repair on global-route parasitics"
   repair_design
   global_route -start_incremental
@@ -43,7 +48,7 @@ if {$overflow == 0} {
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_timing.rpt
   estimate_parasitics -global_routing
 } else {
-  set repair_note "repair on global-route parasitics not run, the route has overflow"
+  set repair_note "repair on global-route parasitics not run, the route has $overflow overflowed edges"
 }
 check_placement -verbose
 
