@@ -16,7 +16,11 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 
 # electrical repair and setup at both corners
-repair_design
+set design_options {}
+if {[info exists ::env(VDC_REPAIR_DESIGN_ARGS)]} {
+  set design_options $::env(VDC_REPAIR_DESIGN_ARGS)
+}
+repair_design {*}$design_options
 repair_timing -setup -repair_tns 100
 
 join_fence_groups

@@ -53,3 +53,24 @@ The two together were not tried as a trial placement. The second pass is
 their first run.
 
 .. image:: place_3_band.png
+
+Channel blockages against timing
+--------------------------------
+
+The second pass placed with both the band and the channel blockages
+(``pass_2.rst``), and two more trial placements followed, on the netlist of
+the second pass (``nochan``) and on the earlier one (``d45c``):
+
+============================ ======== ======== ======== ======== ==========
+run                          cells    flow WNS func WNS func TNS overflow
+============================ ======== ======== ======== ======== ==========
+pass_2: band, channels 25%   85,221   -168     -174     -159     1,674
+nochan: band only            85,497   -73      -80      -57      19,512
+d45c: band, channels, 0.45   85,806   -158     -165     -226     1,506
+============================ ======== ======== ======== ======== ==========
+
+The channel blockages take the placed route's overflow from about 19,000 to
+under 2,000 edges and cost about 90 ps of setup slack, in both pairs. With
+them, the cache control (tag pipeline, MSHRs, request skid and reorder queue)
+is pushed south of the memory row and apart. A lower density changed
+neither figure much.

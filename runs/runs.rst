@@ -34,4 +34,8 @@ pass_1    f5259e4  sign-off        -162 -147   -5   21,996   48k 25,358 one rout
 place3b   f19e0f7  placement       -192 -222   n/a  18,319   n/a 24,091 func mode, flow of the first pass on a new machine, place_3.rst
 place3d   f19e0f7* placement       -170 -217   n/a  15,287   n/a 24,179 global placement density 0.48, place_3.rst
 place3s   f19e0f7* placement       -83  -56    n/a  18,019   n/a 24,145 band 20 um at 30% under the memory row, place_3.rst
+tree3a    3f0f6f9  tree, hold      -91  -76    +6   23,317   n/a 25,235 default tree on place3s, flow constraints, overflow of its global route, 6,799 hold buffers, tree_3.rst
+tree3b    3f0f6f9* tree, hold      -49  -18    +9   21,934   n/a n/a    -no_obstruction_aware on place3s, as tree3a, 6,209 hold buffers, tree_3.rst
+nochan    595f4a3  placement       -80  -57    n/a  19,512   n/a n/a    pass_2 netlist, band without channel blockages, place_3.rst
+d45c      6fa7437* placement       -165 -226   n/a  1,506    n/a n/a    channel blockages, band, density 0.45, place_3.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
