@@ -60,7 +60,11 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        banks meet in one channel.
      - global route of the first full pass (``runs/pass_1.rst``), which
        overflows under the mouths of the inner data channels, where the read
-       buses meet the crossbar and the lanes' line registers. Open.
+       buses meet the crossbar and the lanes' line registers. Trial
+       placements (``runs/place_3.rst``) put the overflow inside the inner
+       channels, and the second full pass (``runs/pass_2.rst``), with a
+       partial blockage in every channel, overflows by 3,109 edges against
+       21,996, at a cost of about 90 ps of placed setup slack. Open.
    * - R5
      - With every AHB-Lite input registered, HREADYOUT in the first data-phase
        cycle cannot depend on the transfer, so a read returns wrong data or an
@@ -116,9 +120,10 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        sized for the hold buffers.
      - clock tree of the first full pass (``runs/pass_1.rst``): 12,377 hold
        buffers, 4,911 of them in the memory channels, whose cell density is
-       26 to 56%. Most hold misses come from the skew between gated and free
-       branches of the tree, which is itself open (110 ps against 80 ps).
-       Open.
+       26 to 56%. In the second pass (``runs/pass_2.rst``), with the HB delay
+       cells freed for hold repair, 6,455 hold buffers, 1,454 of them in the
+       channels, whose density is 5 to 35%. Skew is still open (117 ps at
+       SS after the tree against 80 ps). Open.
    * - R12
      - Only minimum-width wires fit between reserved M7 tracks, so a
        double-spaced clock rule cannot be met on M7, and a sparse M7 grid

@@ -110,3 +110,34 @@ first pass), so repair on its parasitics ran::
 
 Setup repair on the worst tenth of the failing endpoints ran about 3,100
 passes in 35 minutes and left the worst path where it was (-232 ps).
+
+Detailed route
+--------------
+
+Detailed routing ran its six passes in 1 hour 47 minutes on 8 threads (peak
+19 GB) and converged to 9 markers (``5_route_drc.rpt``)::
+
+   [INFO DRT-0199]   Number of violations = 32043.
+   [INFO DRT-0199]   Number of violations = 4291.
+   [INFO DRT-0199]   Number of violations = 3109.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 9.
+
+=================================== ===== =====================================
+marker                              count where
+=================================== ===== =====================================
+Metal Spacing                       3     M2, the read-data pins of
+                                          ``u_bank[1].u_data[1]`` against the
+                                          memory's own shapes, x 101.0 um
+Metal Spacing, EOL keep-out         2     M5, the ``clk`` pin against
+                                          ``ahb_hrdata[8]`` on the south edge
+Metal Spacing, EOL spacing, EOL     3     M3, one signal wire against VSS at
+keep-out                                  x 142.9, y 101.0 um
+Short                               1     M3, a signal wire against VSS at
+                                          x 105.1, y 51.8 um
+=================================== ===== =====================================
+
+The ``clk`` pin is placed by hand at the middle of the south edge before the
+pin placer runs, and the pin placer put ``ahb_hrdata[8]`` next to it. The
+first pass's route had 48,167 markers after its one pass.

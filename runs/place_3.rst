@@ -67,6 +67,7 @@ run                          cells    flow WNS func WNS func TNS overflow
 pass_2: band, channels 25%   85,221   -168     -174     -159     1,674
 nochan: band only            85,497   -73      -80      -57      19,512
 d45c: band, channels, 0.45   85,806   -158     -165     -226     1,506
+pinstrip: band, pin strips   85,561   -90      -97      -103     10,092
 ============================ ======== ======== ======== ======== ==========
 
 The channel blockages take the placed route's overflow from about 19,000 to
@@ -74,3 +75,8 @@ under 2,000 edges and cost about 90 ps of setup slack, in both pairs. With
 them, the cache control (tag pipeline, MSHRs, request skid and reorder queue)
 is pushed south of the memory row and apart. A lower density changed
 neither figure much.
+
+The last trial (``pinstrip``) replaced the channel blockages by strips 6 um
+wide at 20% along each data memory's pin edge. It lands between the two, and
+its overflow still lies inside the two inner channels (x 100 and 160 um, y
+120 to 160 um), not only along the pin edges.

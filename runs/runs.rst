@@ -38,4 +38,9 @@ tree3a    3f0f6f9  tree, hold      -91  -76    +6   23,317   n/a 25,235 default 
 tree3b    3f0f6f9* tree, hold      -49  -18    +9   21,934   n/a n/a    -no_obstruction_aware on place3s, as tree3a, 6,209 hold buffers, tree_3.rst
 nochan    595f4a3  placement       -80  -57    n/a  19,512   n/a n/a    pass_2 netlist, band without channel blockages, place_3.rst
 d45c      6fa7437* placement       -165 -226   n/a  1,506    n/a n/a    channel blockages, band, density 0.45, place_3.rst
+pinstrip  595f4a3* placement       -97  -103   n/a  10,092   n/a n/a    strips 6 um at 20% on the pin edges instead of channel blockages, place_3.rst
+pass_2    f5259e4  placement       -174 -159   n/a  1,674    n/a 24,108 second full pass, func mode, channel blockages and band, pass_2.rst
+pass_2    f5259e4  tree, hold      -191 -161   +6   n/a      n/a 25,153 flow constraints, 6,455 hold buffers, skew 117 ps estimated, pass_2.rst
+pass_2    f5259e4  global route    -234 -210   +10  3,109    n/a n/a    repair on route parasitics, flow constraints, pass_2.rst
+pass_2    f5259e4  detailed route  n/a  n/a    n/a  3,109    9   n/a    six passes in 1 h 47 min, pass_2.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================

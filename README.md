@@ -12,44 +12,47 @@ returns misses out of order. The block is built flat on ASAP7 at 943 ps
 (1.06 GHz, SS corner) from SystemVerilog RTL to GDS with the project's own
 Yosys and OpenROAD scripts.
 
-![layout of the first full pass, cells coloured by unit](runs/pass_1.png)
+![layout of the second full pass after placement, cells coloured by unit](runs/pass_2_place.png)
 
-`LANES` is 3. The first full pass synthesizes to 86,337 standard cells and places
-85,794, against the specification's estimate of 50,000 placed instances; no
-lane count from 3 to 5 comes near it (`runs/synthesis.rst`).
+`LANES` is 3. The second full pass synthesizes to 85,362 standard cells and
+places 85,221, against the specification's estimate of 50,000 placed
+instances; no lane count from 3 to 5 comes near it (`runs/synthesis.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. The first full pass (`runs/pass_1.rst`)
-reached a GDS with an unclean route. Figures name the run that produced them
-(see `runs/runs.rst`); `pass_1` is the first full pass of the frozen RTL.
+The design is **not signed off**. Figures name the run that produced them
+(see `runs/runs.rst`). `pass_1` is the first full pass of the frozen RTL
+(`runs/pass_1.rst`), and `pass_2` the second (`runs/pass_2.rst`), whose
+flow routes the memory channels with an overflow of 3,109 global-route
+edges against 21,996 but places 109 ps further from timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | WNS -65 ps, TNS -41 ns in functional mode after placement, wires estimated | `pass_1` |
-| core clock after the tree | 943 ps | WNS -72 ps with propagated clocks, placement estimates | `pass_1` |
+| core clock at SS, 0.63 V, 100 C | 943 ps | WNS -174 ps, TNS -159 ns in functional mode after placement, wires estimated (-65 ps in `pass_1`) | `pass_2` |
+| core clock after the tree | 943 ps | WNS -191 ps with propagated clocks in the flow's constraints, placement estimates | `pass_2` |
+| core clock at global route | 943 ps | WNS -234 ps after repair on global-route parasitics | `pass_2` |
 | core clock at sign-off | 943 ps | setup -162 ps at SS in functional mode, 2,589 of 26,527 endpoints, extracted from the one-pass route | `pass_1` |
 | scan shift | 100 MHz | setup met in `shift` mode; hold -4.5 ps at FF as in `func` | `pass_1` |
-| hold | 0 ps at FF | -4.5 ps on two memory write-data pins after 12,377 hold buffers | `pass_1` |
-| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass `signoff --early` (sdc, constrained, exceptions) on the pass's global placement | `pass_1` |
-| outline and start utilization | 1.6:1, 48% | 1.602, 48.08% (die 279.1 x 175.9 um, core 275.0 x 171.7 um) | `pass_1` |
-| placed instances | about 50,000 | 85,794 at three lanes | `pass_1` |
-| signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, grid to M9 | floorplan check of `pass_1` |
-| global route overflow | none | 21,996 edges, in the band south of the memory row | `pass_1` |
-| detailed route | clean | 48,167 router markers after one pass | `pass_1` |
+| hold | 0 ps at FF | +10 ps at global route with 6,455 hold buffers (HB delay cells), against 12,377 in `pass_1` | `pass_2` |
+| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass `signoff --early` (sdc, constrained, exceptions) on the pass's global placement | `pass_2` |
+| outline and start utilization | 1.6:1, 48% | 1.603, 48.14% (die 279.1 x 175.9 um, core 275.0 x 171.7 um) | `pass_2` |
+| placed instances | about 50,000 | 85,221 at three lanes | `pass_2` |
+| signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, grid to M9 | floorplan check of `pass_2` |
+| global route overflow | none | 3,109 edges, spread over M2 to M7 (21,996 in `pass_1`) | `pass_2` |
+| detailed route | clean | 4,291 router markers after two of six passes (48,167 after one in `pass_1`) | `pass_2` |
 | reserved M7 tracks | no block shape | report PASS on the final database; the abstract LEF's own check finds 2,323 M7 obstructions on them | `pass_1` |
 | clock wire above leaf buffers | M6 and M7 only | report FAIL: 173 short trunk pieces on M4 and M5 | `pass_1` |
-| core clock skew | 80 ps | 124 ps at SS, 112 ps at FF (own check, parasitics estimated) | `pass_1` |
+| core clock skew | 80 ps | 117 ps at SS, 78 ps at FF after the tree, wires estimated; 124 and 112 ps on the final database of `pass_1` | `pass_2` |
 | SLVT share | at most 32% | 4.35% (4,351 of 100,097 cells) | `pass_1` |
 | static IR drop | at most 2% per rail | VSS 3.1% (21.9 mV), VDD within 2% | `pass_1` |
-| hit latency | at most 14 cycles | 12 | bench `workload` in `pass_1` |
-| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload` in `pass_1` |
-| testbench, mutants, coverage | signoff bars | 12 runs pass, mutants 30/30 and 19/20, lines and branches 100% and 99.7% | `pass_1` |
+| hit latency | at most 14 cycles | 12 | bench `workload` |
+| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload` |
+| testbench, mutants, coverage | signoff bars | 12 runs pass, mutants 30/30 and 19/20, lines and branches 100% and 99.7% | `pass_1`, CI |
 | DRC, LVS | SIGNOFF PASS | DRC 19 of 22 rule items fail and LVS finds 2,172 shorts, from the router's markers | `pass_1` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks pass, the open ones are listed, and the rest failed only on stale rows of `signoff/pending`, since rewritten | `pass_1` |
 
-RTL freeze: the RTL of commit f5259e4 is frozen, and it is the RTL of the
-first full pass. Later RTL changes need a reason from a report, a review or a
+RTL freeze: the RTL of commit f5259e4 is frozen, and it is the RTL of both
+full passes. Later RTL changes need a reason from a report, a review or a
 failing test. One has been made: commit 05d1257 loads two MSHR registers one
 entry at a time, because the four-state reset check could not build the
 frozen RTL in Icarus. The outline at freeze is recorded in `runs/pass_1.rst`.
@@ -59,10 +62,9 @@ R17, each with its test or run), the cache protocol models (`make model`),
 the RTL with its testbench, reference model, mutants and coverage, and a
 flow that runs from a clean checkout through synthesis, scan, placement,
 clock tree, routing, fill and GDS to a whole `signoff` run. What is open:
-setup timing (18 ps beyond the placement target of about -47 ps), routing
-congestion south of the memory row and the unclean route that follows from
-it, clock skew and the hold buffers it costs, the abstract view, and the
-checks listed in `signoff/pending`.
+setup timing, which the channel blockages that cleared the routing made
+worse (`runs/place_3.rst`), the remaining routing markers, clock skew, the
+abstract view, and the checks listed in `signoff/pending`.
 
 ## Sign-off notes
 
