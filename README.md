@@ -39,7 +39,7 @@ edges against 21,996 but places 109 ps further from timing.
 | placed instances | about 50,000 | 85,221 at three lanes | `pass_2` |
 | signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, grid to M9 | floorplan check of `pass_2` |
 | global route overflow | none | 3,109 edges, spread over M2 to M7 (21,996 in `pass_1`) | `pass_2` |
-| detailed route | clean | 4,291 router markers after two of six passes (48,167 after one in `pass_1`) | `pass_2` |
+| detailed route | clean | 9 router markers after six passes (48,167 after one in `pass_1`) | `pass_2` |
 | reserved M7 tracks | no block shape | report PASS on the final database; the abstract LEF's own check finds 2,323 M7 obstructions on them | `pass_1` |
 | clock wire above leaf buffers | M6 and M7 only | report FAIL: 173 short trunk pieces on M4 and M5 | `pass_1` |
 | core clock skew | 80 ps | 117 ps at SS, 78 ps at FF after the tree, wires estimated; 124 and 112 ps on the final database of `pass_1` | `pass_2` |
