@@ -141,3 +141,5 @@ Short                               1     M3, a signal wire against VSS at
 The ``clk`` pin is placed by hand at the middle of the south edge before the
 pin placer runs, and the pin placer put ``ahb_hrdata[8]`` next to it. The
 first pass's route had 48,167 markers after its one pass.
+
+.. image:: pass_2.png

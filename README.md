@@ -12,7 +12,7 @@ returns misses out of order. The block is built flat on ASAP7 at 943 ps
 (1.06 GHz, SS corner) from SystemVerilog RTL to GDS with the project's own
 Yosys and OpenROAD scripts.
 
-![layout of the second full pass after placement, cells coloured by unit](runs/pass_2_place.png)
+![layout of the second full pass, final database, cells coloured by unit](runs/pass_2.png)
 
 `LANES` is 3. The second full pass synthesizes to 85,362 standard cells and
 places 85,221, against the specification's estimate of 50,000 placed
