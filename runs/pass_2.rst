@@ -143,3 +143,33 @@ pin placer runs, and the pin placer put ``ahb_hrdata[8]`` next to it. The
 first pass's route had 48,167 markers after its one pass.
 
 .. image:: pass_2.png
+
+Views and sign-off
+------------------
+
+The abstract LEF, written with unbloated obstructions, passes its own
+reserved-track check (``abstract: reserved M7 tracks open``), and the
+Liberty and parasitics views were built, each corner in a session of its own.
+
+The whole ``signoff run`` (``make signoff``, out folder
+``build/signoff/vdc-make``) gave, before its routing, goals and record
+checks had ended::
+
+   PASS  lock, size, design, bench, crossings, coverage, gatesim, placement,
+         mutants, grid, power, macros, parasitics, corners, exceptions,
+         constrained, clocks, sdc
+   FAIL  structure, equiv, rtl: only "nothing fails under the pending row"
+   OPEN  slack        setup/func/SS -211 ps, 2280 of 26527 endpoints, 176 ns in all
+                      u_tag_pipe.write_loaded to u_request.skid_line[100]
+                      setup/func/TT -25 ps, vo_ready to u_output.vo_data[104]
+                      hold -6.0 to -6.9 ps at SS, TT and FF, scan_in[5] to a lane 2 SI pin
+   OPEN  electrical   315 slew misses at SS in both modes, worst 0.418 ns against 0.32
+                      37 ports meet logic with no buffer: ahb_haddr[2] and 36 more
+   OPEN  drc          V7.M7.EN.1: 40 markers, at (131.79, 2.38) and along y 2.38
+   OPEN  lvs          1 short: VSS to net32812
+   OPEN  ir           VDD 3.65%, 25.5 mV at clkbuf_6_55__f_clk_regs (159.6, 150.9); VSS passes
+
+Structure, equivalence and the RTL comparison pass all their other items,
+against the 15 constant AXI outputs and 130 reorder queue registers of the
+first pass. The RTL comparison proved 39,911 of 40,136 points and left 225
+output skid entries to 20,000 random cycles.

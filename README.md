@@ -31,25 +31,25 @@ edges against 21,996 but places 109 ps further from timing.
 | core clock at SS, 0.63 V, 100 C | 943 ps | WNS -174 ps, TNS -159 ns in functional mode after placement, wires estimated (-65 ps in `pass_1`) | `pass_2` |
 | core clock after the tree | 943 ps | WNS -191 ps with propagated clocks in the flow's constraints, placement estimates | `pass_2` |
 | core clock at global route | 943 ps | WNS -234 ps after repair on global-route parasitics | `pass_2` |
-| core clock at sign-off | 943 ps | setup -162 ps at SS in functional mode, 2,589 of 26,527 endpoints, extracted from the one-pass route | `pass_1` |
-| scan shift | 100 MHz | setup met in `shift` mode; hold -4.5 ps at FF as in `func` | `pass_1` |
-| hold | 0 ps at FF | +10 ps at global route with 6,455 hold buffers (HB delay cells), against 12,377 in `pass_1` | `pass_2` |
+| core clock at sign-off | 943 ps | setup -211 ps at SS in functional mode, 2,280 of 26,527 endpoints, extracted; -25 ps at TT on 40 output paths (-162 ps in `pass_1`) | `pass_2` |
+| scan shift | 100 MHz | setup met in `shift` mode; hold -6 ps on one scan-in path at every corner, as in `func` | `pass_2` |
+| hold | 0 ps at FF | -6.9 ps at FF on one path (`scan_in[5]`), every other endpoint met, with 6,455 hold buffers (HB delay cells), against 12,377 in `pass_1` | `pass_2` |
 | uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass `signoff --early` (sdc, constrained, exceptions) on the pass's global placement | `pass_2` |
 | outline and start utilization | 1.6:1, 48% | 1.603, 48.14% (die 279.1 x 175.9 um, core 275.0 x 171.7 um) | `pass_2` |
 | placed instances | about 50,000 | 85,221 at three lanes | `pass_2` |
 | signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, grid to M9 | floorplan check of `pass_2` |
 | global route overflow | none | 3,109 edges, spread over M2 to M7 (21,996 in `pass_1`) | `pass_2` |
 | detailed route | clean | 9 router markers after six passes (48,167 after one in `pass_1`) | `pass_2` |
-| reserved M7 tracks | no block shape | report PASS on the final database; the abstract LEF's own check finds 2,323 M7 obstructions on them | `pass_1` |
+| reserved M7 tracks | no block shape | the abstract LEF's own check passes, its obstructions now written unbloated (2,323 on the tracks in `pass_1`) | `pass_2` |
 | clock wire above leaf buffers | M6 and M7 only | report FAIL: 173 short trunk pieces on M4 and M5 | `pass_1` |
 | core clock skew | 80 ps | 117 ps at SS, 78 ps at FF after the tree, wires estimated; 124 and 112 ps on the final database of `pass_1` | `pass_2` |
 | SLVT share | at most 32% | 4.35% (4,351 of 100,097 cells) | `pass_1` |
-| static IR drop | at most 2% per rail | VSS 3.1% (21.9 mV), VDD within 2% | `pass_1` |
+| static IR drop | at most 2% per rail | VDD 3.65% (25.5 mV) under the east tag memory, VSS within 2% (VSS 3.1% in `pass_1`) | `pass_2` |
 | hit latency | at most 14 cycles | 12 | bench `workload` |
 | hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload` |
 | testbench, mutants, coverage | signoff bars | 12 runs pass, mutants 30/30 and 19/20, lines and branches 100% and 99.7% | `pass_1`, CI |
-| DRC, LVS | SIGNOFF PASS | DRC 19 of 22 rule items fail and LVS finds 2,172 shorts, from the router's markers | `pass_1` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks pass, the open ones are listed, and the rest failed only on stale rows of `signoff/pending`, since rewritten | `pass_1` |
+| DRC, LVS | SIGNOFF PASS | DRC fails one rule (V7.M7.EN.1, 40 markers on the south edge) and LVS finds one short, the router's (19 rules and 2,172 shorts in `pass_1`) | `pass_2` |
+| sign-off | SIGNOFF PASS | not signed off. The whole run of `pass_2` had not ended at this commit; of its finished checks, 18 pass, slack, electrical, DRC, LVS and IR drop stand open in `signoff/pending`, and structure, equivalence and RTL comparison failed only on rows of `signoff/pending` under which nothing fails any more, since removed | `pass_2` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen, and it is the RTL of both
 full passes. Later RTL changes need a reason from a report, a review or a
@@ -71,25 +71,22 @@ abstract view, and the checks listed in `signoff/pending`.
 `vdc` is one flat level, so the timing that `signoff` reports is already
 flat and no timing of a hierarchy is added.
 
-A whole `signoff run` on the first full pass (`runs/pass_1.rst`) passes
-lock, size, design, bench, coverage, mutants, gate-level simulation of the
-final netlist, crossings, placement, macros, grid, antenna, parasitics,
-power, corners, clocks and the goals (hit latency 12, 1.0 vertices per lane
-and cycle). It fails timing, electrical rules, equivalence, structure, DRC,
-LVS, routing and IR drop, each listed with its figure in `signoff/pending`.
-Equivalence and structure found a flow fault: stitching drove scan chain 0
-onto the net that also held 15 constant AXI outputs. It is fixed in
-`flow/scan.tcl` after the pass, and the next pass will show it.
-
-The project's own checks on the pass: scan shift through all 16 chains
-(12,632 flops) passes, the SLVT share and the outline pass, the reserved-track
-report passes, and the clock-layer report, the skew check and the four-state
-reset check fail (the last one because Icarus could not build two lines of
-the MSHR RTL, fixed after the pass with a bench and check rerun).
+The whole `signoff run` on the second pass (`runs/pass_2.rst`) passes lock,
+size, design, bench, coverage, mutants, gate-level simulation of the final
+netlist, crossings, placement, macros, grid, power, parasitics, corners,
+clocks, sdc, constrained and exceptions. Structure, equivalence and the
+comparison with the RTL now pass every item of their own; they failed only
+on rows of `signoff/pending` written for the first pass. Synthesis no longer
+widens the arrays into words, which had named reorder queue entry 16 as
+entry 1, and the constant AXI outputs no longer share a net named after a
+scan output. Slack, electrical rules, DRC, LVS and IR drop are open with
+their figures in `signoff/pending`. The routing, goals and record checks,
+and the project's own checks after them, had not finished when this was
+written.
 
 The locked limits set `cells` to 100,000 as twice the planned 50,000 placed
 instances, while the specification gives 50,000 as the planned size. The
-synthesized netlist (86,337 standard cells) passes the size check against the lock
+synthesized netlist (85,362 standard cells) passes the size check against the lock
 and would fail against 1.5 times the specification's estimate.
 
 ## Using it
