@@ -152,12 +152,11 @@ reserved-track check (``abstract: reserved M7 tracks open``), and the
 Liberty and parasitics views were built, each corner in a session of its own.
 
 The whole ``signoff run`` (``make signoff``, out folder
-``build/signoff/vdc-make``) gave, before its routing, goals and record
-checks had ended::
+``build/signoff/vdc-make``) ended with SIGNOFF FAIL, 19 checks passed::
 
    PASS  lock, size, design, bench, crossings, coverage, gatesim, placement,
          mutants, grid, power, macros, parasitics, corners, exceptions,
-         constrained, clocks, sdc
+         constrained, clocks, sdc, goals
    FAIL  structure, equiv, rtl: only "nothing fails under the pending row"
    OPEN  slack        setup/func/SS -211 ps, 2280 of 26527 endpoints, 176 ns in all
                       u_tag_pipe.write_loaded to u_request.skid_line[100]
@@ -168,8 +167,28 @@ checks had ended::
    OPEN  drc          V7.M7.EN.1: 40 markers, at (131.79, 2.38) and along y 2.38
    OPEN  lvs          1 short: VSS to net32812
    OPEN  ir           VDD 3.65%, 25.5 mV at clkbuf_6_55__f_clk_regs (159.6, 150.9); VSS passes
+   OPEN  routing      4 of 12 items passed: the router's markers as 7 rule items, 1 short
 
 Structure, equivalence and the RTL comparison pass all their other items,
 against the 15 constant AXI outputs and 130 reorder queue registers of the
 first pass. The RTL comparison proved 39,911 of 40,136 points and left 225
 output skid entries to 20,000 random cycles.
+
+The rule reports and the project's own checks, run by ``make signoff`` after
+the command::
+
+   PASS: no block shape on reserved M7 tracks in build/vdc/6_final.odb
+   FAIL: 323 trunk nets, 195 trunk pieces off M6-M7 away from pins, 0 unrouted trunks
+   RESET_X PASS: control outputs known in 948 clk and 357 hclk samples after reset
+   SCAN_SHIFT PASS: 16 chains, 12632 flops, 901 shift cycles at 100 MHz
+   SKEW PASS clk slow: skew 58.2 ps over 12555 sinks, latency 328.2 to 386.4 ps
+   SKEW PASS clk fast: skew 47.9 ps over 12555 sinks, latency 183.0 to 230.9 ps
+   SLVT PASS: 3535 of 94208 standard cells are SLVT (3.75%, limit 32%)
+   OUTLINE die 278.965 x 175.853 um 49056.8 um2, core 274.860 x 171.450 um 47124.7 um2, aspect 1.603
+   CHECKS PASS
+
+The skew check read the slow-corner parasitics that the views step extracted,
+which the first pass's check had not. Its 58 ps at SS against the 117 ps that
+``report_clock_latency`` gave after the tree is also a change of wire model,
+and the two were not compared on one database. The signoff figures were
+recorded in ``runs/signoff.csv`` (``--record``).

@@ -43,4 +43,5 @@ pass_2    f5259e4  placement       -174 -159   n/a  1,674    n/a 24,108 second f
 pass_2    f5259e4  tree, hold      -191 -161   +6   n/a      n/a 25,153 flow constraints, 6,455 hold buffers, skew 117 ps estimated, pass_2.rst
 pass_2    f5259e4  global route    -234 -210   +10  3,109    n/a n/a    repair on route parasitics, flow constraints, pass_2.rst
 pass_2    f5259e4  detailed route  n/a  n/a    n/a  3,109    9   n/a    six passes in 1 h 47 min, pass_2.rst
+pass_2    f5259e4  sign-off        -211 -176   -7   3,109    9   25,218 SIGNOFF FAIL, 19 checks pass, own checks pass, pass_2.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================

@@ -41,15 +41,15 @@ edges against 21,996 but places 109 ps further from timing.
 | global route overflow | none | 3,109 edges, spread over M2 to M7 (21,996 in `pass_1`) | `pass_2` |
 | detailed route | clean | 9 router markers after six passes (48,167 after one in `pass_1`) | `pass_2` |
 | reserved M7 tracks | no block shape | the abstract LEF's own check passes, its obstructions now written unbloated (2,323 on the tracks in `pass_1`) | `pass_2` |
-| clock wire above leaf buffers | M6 and M7 only | report FAIL: 173 short trunk pieces on M4 and M5 | `pass_1` |
-| core clock skew | 80 ps | 117 ps at SS, 78 ps at FF after the tree, wires estimated; 124 and 112 ps on the final database of `pass_1` | `pass_2` |
-| SLVT share | at most 32% | 4.35% (4,351 of 100,097 cells) | `pass_1` |
+| clock wire above leaf buffers | M6 and M7 only | report FAIL: 195 trunk pieces off M6 and M7 away from pins (173 in `pass_1`) | `pass_2` |
+| core clock skew | 80 ps | 58.2 ps at SS and 47.9 ps at FF on the final database with extracted parasitics, own check PASS (117 ps at SS after the tree with wires estimated) | `pass_2` |
+| SLVT share | at most 32% | 3.75% (3,535 of 94,208 cells) | `pass_2` |
 | static IR drop | at most 2% per rail | VDD 3.65% (25.5 mV) under the east tag memory, VSS within 2% (VSS 3.1% in `pass_1`) | `pass_2` |
 | hit latency | at most 14 cycles | 12 | bench `workload` |
 | hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload` |
 | testbench, mutants, coverage | signoff bars | 12 runs pass, mutants 30/30 and 19/20, lines and branches 100% and 99.7% | `pass_1`, CI |
 | DRC, LVS | SIGNOFF PASS | DRC fails one rule (V7.M7.EN.1, 40 markers on the south edge) and LVS finds one short, the router's (19 rules and 2,172 shorts in `pass_1`) | `pass_2` |
-| sign-off | SIGNOFF PASS | not signed off. The whole run of `pass_2` had not ended at this commit; of its finished checks, 18 pass, slack, electrical, DRC, LVS and IR drop stand open in `signoff/pending`, and structure, equivalence and RTL comparison failed only on rows of `signoff/pending` under which nothing fails any more, since removed | `pass_2` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; slack, electrical, DRC, LVS, IR drop and routing are open in `signoff/pending`; structure, equivalence and RTL comparison failed only on rows of `signoff/pending` under which nothing fails any more, since removed | `pass_2` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen, and it is the RTL of both
 full passes. Later RTL changes need a reason from a report, a review or a
@@ -63,8 +63,8 @@ the RTL with its testbench, reference model, mutants and coverage, and a
 flow that runs from a clean checkout through synthesis, scan, placement,
 clock tree, routing, fill and GDS to a whole `signoff` run. What is open:
 setup timing, which the channel blockages that cleared the routing made
-worse (`runs/place_3.rst`), the remaining routing markers, clock skew, the
-abstract view, and the checks listed in `signoff/pending`.
+worse (`runs/place_3.rst`), the remaining routing markers, clock wire off
+M6 and M7, and the checks listed in `signoff/pending`.
 
 ## Sign-off notes
 
@@ -80,9 +80,15 @@ on rows of `signoff/pending` written for the first pass. Synthesis no longer
 widens the arrays into words, which had named reorder queue entry 16 as
 entry 1, and the constant AXI outputs no longer share a net named after a
 scan output. Slack, electrical rules, DRC, LVS and IR drop are open with
-their figures in `signoff/pending`. The routing, goals and record checks,
-and the project's own checks after them, had not finished when this was
-written.
+their figures in `signoff/pending`, and so is routing, whose 8 failing items
+are the router's 9 remaining markers. The goals pass (hit latency 12, 1.0
+vertices per lane and cycle).
+
+The project's own checks on the pass all pass: the four-state reset check,
+scan shift through all 16 chains (12,632 flops), clock skew with the views'
+extracted parasitics (58.2 ps at SS, 47.9 ps at FF), the SLVT share and the
+outline. Of the rule reports, the reserved-track report passes and the
+clock-layer report fails.
 
 The locked limits set `cells` to 100,000 as twice the planned 50,000 placed
 instances, while the specification gives 50,000 as the planned size. The
