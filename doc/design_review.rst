@@ -134,7 +134,10 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        strap under each M8 strap.
      - rule reports and ``signoff`` ir on the first full pass
        (``runs/pass_1.rst``): no block shape on the reserved tracks, but
-       173 short trunk pieces off M6 and M7 and a VSS drop of 3.1%. Open.
+       173 short trunk pieces off M6 and M7 and a VSS drop of 3.1%. Second
+       pass (``runs/pass_2.rst``): no block shape on the tracks, the
+       abstract's tracks open, 195 trunk pieces off M6 and M7, and a VDD
+       drop of 3.65% with VSS within 2%. Open.
    * - R13
      - ``hresetn`` rises and the master starts a transfer in the next cycle,
        as AHB-Lite allows. Behind a two-flop reset synchronizer the slave is
