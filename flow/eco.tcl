@@ -110,6 +110,39 @@ if {$step eq "route"} {
   }
   close $cells_file
 
+  # With no net left without wires, the repair changed no wire (threshold-voltage swaps keep
+  # every pin shape) and the route left no marker whose nets the repair cleared, so the routed
+  # wires stand and the router does not run: on this block its first pass alone, with every
+  # routed net kept, takes about 30 minutes.
+  set to_route 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
+      incr to_route
+    }
+  }
+  if {$to_route == 0} {
+    # the route's own markers stand, counted from its report
+    set markers 0
+    if {[file exists $report_dir/5_route_drc.rpt]} {
+      set drc [open $report_dir/5_route_drc.rpt]
+      set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+      close $drc
+      file copy -force $report_dir/5_route_drc.rpt $report_dir/5_2_eco_drc.rpt
+    } else {
+      file delete -force $report_dir/5_2_eco_drc.rpt
+    }
+    puts "eco: no net to route, the router does not run"
+    puts "router violations: $markers"
+    set report [open $report_dir/5_2_eco.rpt a]
+    puts $report "router: not run, no net without wires"
+    puts $report "router violations: $markers (the route's own)"
+    close $report
+    check_antennas -report_file $report_dir/5_2_eco_antennas.rpt
+    report_design_area
+    write_db $build_dir/5_2_eco.odb
+    exit
+  }
+
   set end_iteration 20
   if {[info exists ::env(VDC_DR_END_ITER)] && $::env(VDC_DR_END_ITER) ne ""} {
     set end_iteration $::env(VDC_DR_END_ITER)

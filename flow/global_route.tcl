@@ -48,7 +48,14 @@ if {$overflow <= $repair_overflow} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 10 -max_passes 10 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  # The fourth pass's 18 slew misses at sign-off were inputs of gates that setup repair had
+  # cloned here after the electrical repair above (clone41894/A, 356 ps at SS), so the
+  # electrical repair runs again on the cloned gates' nets.
+  repair_design -slew_margin 20
+  # On the fourth pass, hold at FF on extracted parasitics came out 20 ps below its figure
+  # here (-10 ps against a margin of 10 ps, on memory write-data pins), so the margin is that
+  # gap and the 5 ps that the post-route stage keeps.
+  repair_timing -hold -hold_margin 25 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_timing.rpt
