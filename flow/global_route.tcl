@@ -53,9 +53,15 @@ if {$overflow <= $repair_overflow} {
   # electrical repair runs again on the cloned gates' nets.
   repair_design -slew_margin 20
   # On the fourth pass, hold at FF on extracted parasitics came out 20 ps below its figure
-  # here (-10 ps against a margin of 10 ps, on memory write-data pins), so the margin is that
-  # gap and the 5 ps that the post-route stage keeps.
-  repair_timing -hold -hold_margin 25 -verbose
+  # here on memory write-data pins (-10 ps against a margin of 10 ps), and every other
+  # endpoint kept its margin. For this repair the memories' clock pins get 15 ps more hold
+  # uncertainty than the SDC's 8 ps, which covers that gap and the 5 ps that the post-route
+  # stage keeps. A pin's uncertainty replaces its clock's.
+  set memory_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] \
+    -filter "direction == input && is_clock"]
+  set_clock_uncertainty -hold 23 $memory_clocks
+  repair_timing -hold -hold_margin 10 -verbose
+  unset_clock_uncertainty -hold $memory_clocks
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_timing.rpt
