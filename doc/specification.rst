@@ -273,7 +273,9 @@ victim way and the victim bit naming the other way.
 
 An invalidation commits in its own tag-stage cycle. It clears the valid bit of
 its way, writes the row back in the next cycle, and sends the wake-up of its
-MSHR with the error flag. A pass in the tag stage makes no attempt in that
+MSHR with the error flag. The tag stage holds the MSHR number in binary for
+the reorder queue and one-hot for the MSHRs, which take the wake-up from their
+bit without a decode. A pass in the tag stage makes no attempt in that
 cycle. A pass that waits in the tag stage while the invalidation commits then
 compares against the cleared row, so a lookup of the errored line misses,
 issues a new read and returns the line's data.

@@ -232,6 +232,7 @@ module vdc #(
   logic               mshr_idle;
   logic               inval_commit;
   logic [3:0]         inval_commit_id;
+  logic [15:0]        inval_commit_oh;
   logic [3:0]         queue_lock;
   logic               queue_full;
   logic               queue_empty;
@@ -297,6 +298,7 @@ module vdc #(
     .alloc_tag        (alloc_tag),
     .inval_commit     (inval_commit),
     .inval_commit_id  (inval_commit_id),
+    .inval_commit_oh  (inval_commit_oh),
     .queue_lock       (queue_lock),
     .queue_full       (queue_full),
     .push             (push),
@@ -361,8 +363,7 @@ module vdc #(
     .inval_set       (inval_set),
     .inval_way       (inval_way),
     .inval_take      (inval_take),
-    .inval_commit    (inval_commit),
-    .inval_commit_id (inval_commit_id),
+    .inval_commit_oh (inval_commit_oh),
     .done            (filled),
     .done_id         (filled_id),
     .fill_write      (fill_write),

@@ -39,8 +39,7 @@ module vdc_mshr (
   output logic [6:0]    inval_set,
   output logic          inval_way,
   input  logic          inval_take,
-  input  logic          inval_commit,
-  input  logic [3:0]    inval_commit_id,
+  input  logic [15:0]   inval_commit_oh,
 
   // fill completion for the reorder queue
   output logic          done,
@@ -364,11 +363,9 @@ module vdc_mshr (
 
   for (genvar m = 0; m < 16; m++) begin : g_wake
     logic filled;
-    logic cleared;
 
     assign filled = fill_done & (fill_id == m);
-    assign cleared = inval_commit & (inval_commit_id == m);
-    assign wake[m] = filled | cleared;
+    assign wake[m] = filled | inval_commit_oh[m];
   end
 
   // MSHR state

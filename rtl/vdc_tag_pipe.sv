@@ -50,6 +50,7 @@ module vdc_tag_pipe #(
   output logic [51:0]          alloc_tag,
   output logic                 inval_commit,
   output logic [3:0]           inval_commit_id,
+  output logic [15:0]          inval_commit_oh,
 
   // reorder queue
   output logic [13:0]          queue_set,
@@ -98,6 +99,7 @@ module vdc_tag_pipe #(
   // error invalidation in the tag stage
   logic                 inval_valid;
   logic [3:0]           inval_op_id;
+  logic [15:0]          inval_op_oh;
   logic                 inval_op_bank;
   logic [6:0]           inval_op_set;
   logic                 inval_op_way;
@@ -185,6 +187,16 @@ module vdc_tag_pipe #(
       inval_op_bank <= inval_bank;
       inval_op_set <= inval_set;
       inval_op_way <= inval_way;
+    end
+  end
+
+  // one-hot copy of the id, zero when nothing commits, so that the MSHRs free their
+  // entry without a decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inval_op_oh <= '0;
+    end else begin
+      inval_op_oh <= {16{inval_take}} & (16'd1 << inval_id);
     end
   end
 
@@ -367,6 +379,7 @@ module vdc_tag_pipe #(
 
   assign inval_commit = inval_valid;
   assign inval_commit_id = inval_op_id;
+  assign inval_commit_oh = inval_op_oh;
 
   // queue entry
   logic [7:0] push_id;

@@ -64,4 +64,5 @@ mutproof  ede260f  formal          n/a  n/a    n/a  n/a      n/a n/a    survivin
 gr5b      9199464  global route    n/a  n/a    n/a  0        n/a n/a    same, repair without iterations stalled again, stopped, route_5.rst
 place5    b94034c  placement       -34  -3.5   n/a  n/a      n/a 24,042 tag compare change, func mode, flow WNS -32.0, tag_compare.rst
 eco4b     0bc8aa1* post-route rep. -33  -0.5   +5.4 n/a      n/a n/a    cells held, 348 nets, 5,536 router markers, not converged, eco_2.rst
+inval1    (this)   unit synthesis  n/a  n/a    n/a  n/a      n/a n/a    one-hot invalidation wake-up, 680 -> 585 ps, inval_onehot.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
