@@ -140,16 +140,44 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/finish
 
 finish: $(BUILD_DIR)/6_final.gds
 
-# hand-off views: abstract, netlist and constraints, then parasitics and a timing model a corner
+# hand-off views
 VIEWS := $(BUILD_DIR)/views
+VIEW_FILES := $(addprefix $(VIEWS)/,vdc.gds vdc.lef vdc.v vdc_func.sdc vdc_shift.sdc vdc_slow.lib vdc_fast.lib \
+  vdc_slow.spef vdc_fast.spef vdc_scan.def reserved_tracks.rpt clock_layers.rpt)
+
+$(VIEWS)/vdc.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(VIEWS)/vdc.lef: $(BUILD_DIR)/6_final.gds flow/views.tcl
 	VDC_VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_abstract.log > /dev/null
 
-$(VIEWS)/vdc_%.lib: $(VIEWS)/vdc.lef
-	VDC_VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log > /dev/null
+$(VIEWS)/vdc.v: $(BUILD_DIR)/6_final.gds flow/views.tcl
+	VDC_VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_netlist.log | grep '^netlist:'
+
+$(VIEWS)/vdc_%.sdc: $(BUILD_DIR)/6_final.gds flow/views.tcl $(VDC_SDC)
+	VDC_VIEW=constraints VDC_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*_sdc.log > /dev/null
 	@test -s $@
 
-views: $(VIEWS)/vdc_slow.lib $(VIEWS)/vdc_fast.lib
+# parasitics and timing model of one corner, from the functional constraints
+$(VIEWS)/vdc_%.lib $(VIEWS)/vdc_%.spef: $(VIEWS)/vdc_func.sdc
+	VDC_VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log > /dev/null
+	@test -s $(VIEWS)/vdc_$*.lib && test -s $(VIEWS)/vdc_$*.spef
+
+# the chain definition that scan stitching wrote, checked against the netlist
+$(VIEWS)/vdc_scan.def: $(VDC_SCAN_DEF) $(VIEWS)/vdc.v flow/views.tcl
+	cp $(VDC_SCAN_DEF) $@
+	VDC_VIEW=scan VDC_SCAN_VIEW=$@ $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_scan.log | grep -E '^(scan|SCAN_VIEW)'
+
+# A rule report goes into the set with the verdict it measured, and the rules target judges it.
+# A report that ends without a verdict stops the set.
+$(VIEWS)/%.rpt: $(BUILD_DIR)/6_final.gds flow/report_%.tcl
+	@mkdir -p $(@D)
+	VDC_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) flow/report_$*.tcl > $@.new 2>&1 || true
+	tail -n 1 $@.new | grep -E '^(PASS|FAIL): '
+	mv $@.new $@
+
+views: $(VIEW_FILES)
 
 # rule reports on the final database
 rules: $(BUILD_DIR)/6_final.gds

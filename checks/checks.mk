@@ -19,6 +19,7 @@ checks: $(PLATFORM_DIR)/platform.tcl
 	checks/skew.sh $(VDC_FINAL_ODB) $(VDC_SKEW_SPEF) || status=1; \
 	checks/slvt.sh $(VDC_FINAL_ODB) || status=1; \
 	checks/outline.sh $(VDC_PLACE_ODB) $(VDC_FINAL_ODB) || status=1; \
+	checks/model_check.sh $(VIEWS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "CHECKS FAIL"; exit 1; fi; \
 	echo "CHECKS PASS"
 
@@ -36,6 +37,11 @@ checks-slvt:
 
 checks-outline: $(PLATFORM_DIR)/platform.tcl
 	checks/outline.sh $(VDC_PLACE_ODB) $(VDC_FINAL_ODB)
+
+# timing models of the hand-off set against the flat netlist at each corner
+.PHONY: check-model
+check-model: $(PLATFORM_DIR)/platform.tcl
+	checks/model_check.sh $(VIEWS)
 
 # the control mutant that the sign-off mutation run leaves alive must be proven equal at the
 # ports, and a mutant with a visible effect must be told apart by the same flow

@@ -1,0 +1,418 @@
+Vertex block decompressor integration notes
+===========================================
+
+The chip holds four copies of ``vdc``, one in each shader engine. Each copy is
+a hard block with its own clocks, resets, supply pins and scan chains, and the
+copies share nothing inside their outlines. A copy talks to the vertex assembly
+of its shader engine on the east edge, to the L2 fabric on the north edge and
+to the register fabric on the south edge. ``make views`` writes the files of a
+copy into ``build/vdc/views/`` from the final database, and the README lists
+them (section Hand-off views).
+
+The block is not signed off. Figures that depend on a run are collected in
+tables marked *fourth pass*. They come from the fourth full pass
+(``runs/pass_4.rst``, commit 84971e9), from its sign-off output, or from the
+hand-off set that ``make views`` wrote from that pass's final database, as each
+table says. They will be replaced after the next full pass. The open items of
+that pass that reach the chip are listed at the end.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze and does not change between passes.
+
+====================== =====================================================
+item                   figure
+====================== =====================================================
+die                    279.442 x 176.151 um (49,224 um2), origin at the lower
+                       left corner
+core                   275.346 x 171.990 um from (2.052, 2.160), holds every
+                       cell of the block
+memory row             ten SRAM macros along the north edge of the core
+layers                 signals on M1 to M7, supply on M8 and M9
+====================== =====================================================
+
+The abstract is ``CLASS BLOCK`` with ``SIZE 279.442 BY 176.151``. The block is
+placed in R0 or MX, whose reserved M7 tracks stay at x0 + 0.016 + 0.192 *n*
+from the block's placed origin x0, or in MY or R180, which put them at
+x0 + 0.066 + 0.192 *n*. It is never rotated by 90 degrees, because M7 runs
+vertically. The chip chooses x0 so that these tracks fall on the M7 tracks it
+keeps for top-level routing.
+
+Pins
+----
+
+Signal pins lie on the die edge, 0.084 um deep, and are reached from outside
+the outline on their own layer. The pin placer sets them one routing track
+apart, so each interface takes a short stretch of its edge, and the chip must
+fan its wires out from there. Pins are placed in every run, so their positions
+are taken from the LEF of the pass that is delivered. Edges and layers stay.
+
+*Fourth pass*, from the LEF abstract written from its final database:
+
+=================== ===== ===== ====== ================ ======================
+interface           ports edge  layer  pins             centres along the edge
+                                       on the layer     (um)
+=================== ===== ===== ====== ================ ======================
+request ``vi_``     104   east  M4     104              y 79.836 to 84.780
+result ``vo_``      395   east  M4, M6 251, 144         y 71.964 to 88.976
+L2 read ``axi_``    324   north M5     324              x 132.444 to 276.396
+register ``ahb_``   86    south M5     86               x 3.036 to 145.500
+clocks, resets      4     south M5     4                ``clk`` 139.752,
+                                                        ``hresetn`` 141.852,
+                                                        ``hclk`` 143.388,
+                                                        ``rst_n`` 144.684
+scan                33    west  M4     33               y 87.420 to 88.956
+=================== ===== ===== ====== ================ ======================
+
+Pin shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5 and 0.069 x
+0.032 um on M6. The ``clk`` pin is 0.024 x 0.200 um and sits at the middle of
+the south edge under the tag memories. The supply pins are described under
+Power.
+
+Keep-outs
+---------
+
+- No chip cell is placed inside the outline.
+- Over the block, chip signals use only the reserved M7 tracks, and the chip
+  places no via inside the outline. M1 to M6, the other two M7 tracks of every
+  0.192 um period, and M8 and M9 belong to the block.
+- The abstract lists the block's shapes one by one, unbloated, instead of
+  covering whole layers, so a router reading it sees gaps between the block's
+  shapes. The chip therefore puts routing blockages over the outline on M1 to
+  M6, M8 and M9, and on M7 everywhere except the reserved tracks.
+- Every edge carries pins, so no two copies abut. The space between a copy and
+  its neighbours must hold the fan-out of the facing pins. The east edge takes
+  499 wires in about 17 um of edge.
+
+Reserved M7 tracks
+------------------
+
+The M7 tracks at x = 0.016 + 0.192 *n* um from the die origin, for *n* = 0 to
+1455, belong to the chip. Each is 0.032 um wide and runs the full height of the
+die. No wire, via, pin, supply strap, fill or cell shape of the block touches
+one of them. The reserved-track report of the final database
+(``reserved_tracks.rpt``) counts each of these kinds and passes only at zero,
+and the abstract view stops when an M7 shape of the LEF reaches a reserved
+track. Both passed in the fourth pass.
+
+The block's own M7 shapes lie on the two tracks between, at x = 0.080 and
+0.144 + 0.192 *n* um. The flow gives them the minimum width of 0.032 um, with
+the clock tree's wide rule kept to M6 and the M7 supply straps at 0.032 um on
+those tracks every 2.88 um, but no report measures these widths. A chip wire
+on a reserved track must therefore have the minimum width and default spacing.
+It crosses the block on M7 alone, entering and leaving at the north and south
+edges.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, which run north to south over the
+core. The grid underneath is described in the specification (section Power).
+
+==== ===== ======== =================== ======== ====== =================
+net  layer width    first strap, x (um) pitch    straps y extent (um)
+==== ===== ======== =================== ======== ====== =================
+VDD  M9    1.6 um   3.252 to 4.852      10.8 um  26     2.151 to 174.159
+VSS  M9    1.6 um   8.652 to 10.252     10.8 um  25     2.151 to 174.159
+==== ===== ======== =================== ======== ====== =================
+
+The chip's grid connects to every strap of both nets along its whole length,
+from the layer above M9. Sign-off computes the block's static drop with every
+M9 pin shape as an ideal source over its full length, so the figures below
+hold only for a chip grid that feeds the straps in that way. A chip that
+reaches the straps only at the ends would add drop along 172 um of M9 that no
+run has analysed.
+
+The specification allows 2% of the supply per rail. The drops of the block and
+of the chip's grid add, so the chip's grid may drop at most the difference
+between that limit and the block's own drop, at the M9 pins of each copy and
+at the same workload.
+
+*Fourth pass*, sign-off run (``build/signoff/vdc-make``), static drop at the
+typical corner and 0.7 V:
+
+==== ============ ============================= ============================
+rail limit        drop inside the block          left for the chip's grid
+==== ============ ============================= ============================
+VDD  14.0 mV (2%) 8.77 mV (1.25%), at the west  5.2 mV (0.75%)
+                  tag memory, (126.3, 163.3) um
+VSS  14.0 mV (2%) 7.99 mV (1.14%), at the west  6.0 mV (0.86%)
+                  tag memory, (126.3, 163.0) um
+==== ============ ============================= ============================
+
+*Fourth pass*, the power that the drop was computed with, from the same run at
+the typical corner on the testbench's workload, with ``clk`` at 943 ps and
+``hclk`` at 2.5 ns:
+
+========== =========== ===================================================
+one copy   four copies item
+========== =========== ===================================================
+43.7 mW    174.8 mW    standard cells
+31.1 mW    124.4 mW    SRAM macros, as their typical Liberty views give it
+54.0 mW    216.0 mW    SRAM macros, as the specification assumes (6 mW a
+                       data macro, 3 mW a tag macro)
+128.8 mW   515.2 mW    total
+184 mA     736 mA      current at 0.7 V
+========== =========== ===================================================
+
+Clocks
+------
+
+``clk`` (943 ps) enters at the middle of the south edge and ``hclk`` (2.5 ns)
+beside it, both on M5. The two clocks are asynchronous to each other, and every
+path between them is bounded inside the block. In scan shift both run at 10 ns.
+
+*Fourth pass*, insertion from the clock pin to the registers and SRAM clock
+pins, measured without derates by the project's skew check with the hand-off
+parasitics, and the mean arrival at the registers from the sign-off run:
+
+====== ====== ======================= ======= ================
+clock  corner insertion, earliest to  skew    mean at the
+              latest                          registers
+====== ====== ======================= ======= ================
+clk    SS     297.2 to 365.3 ps       68.1 ps 330.4 ps
+clk    FF     167.8 to 216.4 ps       48.6 ps 188.8 ps
+hclk   SS     89.5 to 97.1 ps         7.6 ps  89.2 ps
+hclk   FF     47.7 to 53.7 ps         5.9 ps  48.7 ps
+====== ====== ======================= ======= ================
+
+The registers at the ports lie within 18.8 ps (``clk``, 929 registers) and
+4.3 ps (``hclk``, 83 registers) of that mean at SS.
+
+The port budgets count from the mean arrival at the block's registers. The
+chip therefore balances each of its registers that exchange data with a copy
+(at vertex assembly, the L2 fabric and the register fabric) against that
+copy's clock pin plus the mean insertion, not against the clock pin itself.
+In the chip's clock tree synthesis the ``clk`` and ``hclk`` pins of each copy
+are sinks with the mean insertion as their pin delay. The insertion falls from
+330 ps at SS to 189 ps at FF, and a chip tree of other cells and wires scales
+differently, so the chip checks setup and hold at both corners. The copies
+exchange no signal with each other and need no balance between them beyond
+what the chip's own logic asks.
+
+Resets
+------
+
+================ ================= ========================== =================
+reset            domain            assertion and release      shortest pulse
+================ ================= ========================== =================
+``rst_n``        core, L2 port,    asserted asynchronously,   three ``hclk``
+                 stream table and  released on ``clk``        periods
+                 registers         through a two-flop reset
+                                   synchronizer
+``hresetn``      AHB-Lite slave    asserted and released on   four ``hclk``
+                                   ``hclk``, timed like an    periods
+                                   AHB-Lite input (1.25 ns)
+================ ================= ========================== =================
+
+Both clocks must run while ``rst_n`` is asserted, and ``hclk`` while
+``hresetn`` is asserted. The path from ``rst_n``
+to the synchronizer is bounded to one ``clk`` period inside the block and has
+no hold check.
+
+``rst_n`` alone ends every group in the block without a result beat, abandons
+every read outstanding on L2 and returns the stream table to zero. The core
+leaves reset at the second ``clk`` edge after ``rst_n`` rises, and
+``vi_ready`` rises at the 131st edge, after the walk that clears the tags. The
+register port answers every access with ERROR while it sees the core in reset,
+and serves accesses about two ``hclk`` cycles after the core leaves it.
+
+``hresetn`` alone resets the AHB-Lite slave. An access in progress is
+abandoned, a write takes effect whole or not at all, and the request, result
+and L2 ports go on. A transfer in the first cycle after the release is taken.
+
+At power-on the chip holds both resets with both clocks running, releases
+``hresetn`` first on an ``hclk`` edge, and releases ``rst_n`` after it. This is
+the order of the testbench's start, and each reset has been run alone and in
+mid-traffic after that. Either reset may later be pulsed alone.
+
+The L2 side of each copy's AXI port is reset with that copy's ``rst_n``. When
+``rst_n`` is asserted, L2 drops every read outstanding from the copy and
+returns no beat for a read issued before the reset.
+
+Scan
+----
+
+Scan is full, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+14 run on ``clk`` and chain 15 on ``hclk``, so no chain crosses a clock. The
+scan flops have only an inverted output, so a chain with an odd number of flops
+returns its input inverted. The cell order is in ``vdc_scan.def``, which the
+views target checks against the netlist cell by cell.
+
+``scan_en`` is 1 for the whole shift and 0 in functional operation, and both
+clocks shift at 100 MHz. The tester holds ``rst_n`` high while shifting,
+because the two flops of the reset synchronizer reset asynchronously. Half of
+each shift period is left outside the block for ``scan_in`` and ``scan_out``,
+and in functional mode half of the functional period.
+``scan_en`` is held constant in both timed modes, so neither the constraints
+nor the timing model time it. It drives the scan enable of every scan flop and
+the test enable of the 16 clock gates through a buffer tree. In the fourth pass
+its last pin switches 2.8 ns after the block pin at SS and 2.0 ns at FF,
+measured with OpenSTA on the hand-off netlist and parasitics, without derates
+and outside any make target. The tester therefore changes ``scan_en`` at least
+one shift period before the next active edge of either clock.
+
+*Fourth pass*, from ``vdc_scan.def`` (12,759 flops):
+
+======= ========== ======== ================================
+clock   flops each output   chains
+======= ========== ======== ================================
+clk     845        inverted 0, 2, 4, 5, 6, 8, 9, 10, 13, 14
+clk     846        as sent  1
+clk     844        as sent  3, 7, 11, 12
+hclk    87         inverted 15
+======= ========== ======== ================================
+
+One load of all chains takes 846 shift cycles, 8.46 us at 100 MHz.
+
+Timing model
+------------
+
+The timing models ``vdc_slow.lib`` (SS, 0.63 V, 100 C) and ``vdc_fast.lib``
+(FF) are written for the functional mode from ``vdc_func.sdc``. They hold
+neither the port driver nor the 5% on-chip variation derate, since the model
+is written without ``set_driving_cell`` and ``write_timing_model`` sets the
+derates aside. The chip applies its own drivers and derates. There is no model
+of the shift mode.
+
+The budgets that the constraints and the model assume:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - ports
+     - clock
+     - external delay
+     - at the pins
+   * - ``vi_``, ``vo_``
+     - clk
+     - 380 ps
+     - input or output register
+   * - ``axi_``
+     - clk
+     - 500 ps
+     - input or output register
+   * - ``ahb_``, ``hresetn``
+     - hclk
+     - 1.25 ns
+     - address decode into the data-phase registers
+   * - ``scan_in``, ``scan_out``
+     - clk or hclk
+     - half the period
+     - chain flop or its output buffer
+
+Every budget applies to input and output alike, with a minimum of 0, and
+counts from the mean clock arrival at the registers. Each port is driven by a
+BUFx2_ASAP7_75t_R and loaded with 4 fF. ``axi_arlen``, ``axi_arsize`` and
+``axi_arburst`` are constant (1, 5 and INCR), and bits 5:0 of ``axi_araddr``
+are 0. L2 must never interleave the beats of two reads (read data interleaving
+depth 1), must send exactly two beats for each read, and must send no beat for
+an ID without a read outstanding. ``axi_rready`` is high in every cycle out of
+reset.
+
+``vdc_func.sdc`` and ``vdc_shift.sdc`` count each budget from one register
+near the mean arrival of its clock (``-reference_pin``), so they apply to the
+flat netlist. A top that holds the model moves each budget to the clock pin by
+that register's clock arrival, as the check below does.
+
+``make check-model`` compares each model with the block's own timing. The flat
+netlist with the corner's parasitics and ``vdc_func.sdc`` gives the reference,
+and the model sits in a top of its own under the same constraints. On both
+sides the driver and the derates are left out, as in the model, and a budget
+that counts from a register inside the block is moved to the clock pin by that
+register's clock arrival. The check compares the setup and hold slack of every
+input and the late clock-to-output of every output of the ``vi_``, ``vo_``,
+``axi_``, ``ahb_`` and ``scan_`` ports.
+
+The tolerance is 5 ps. It lies below the 8 ps hold uncertainty, the smallest
+margin that the constraints carry, so a model error within it stays smaller
+than any margin the chip's timing of the block relies on.
+
+*Fourth pass*, ``make check-model`` on the hand-off set, worst difference
+(model less netlist slack) of each figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - figure
+     - SS
+     - FF
+     - worst port
+   * - input setup, 433 ports
+     - 0.1 ps
+     - 0.0 ps
+     -
+   * - input hold, 433 ports
+     - 0.0 ps
+     - 0.0 ps
+     -
+   * - late clock-to-output, 485 ports
+     - 16.3 ps, 7 ports over
+     - 18.8 ps, 23 ports over
+     - ``scan_out[15]``
+   * - late clock-to-output, ``vo_`` alone
+     - 8.5 ps
+     - 9.1 ps
+     - ``vo_data[245]``
+   * - output hold, largest overstatement, not judged
+     - 24.1 ps
+     - 10.1 ps
+     - ``scan_out[9]`` at SS, ``axi_arvalid`` at FF
+
+The check therefore fails on the fourth pass, for two reasons that lie in the
+model's format and not in the block.
+
+- The model's clock-to-output table is indexed by the load at the pin, but it
+  cannot hold the resistance of the block's own wire between the output driver
+  and the pin. The 4 fF load delays an output through that wire, and the model
+  leaves that delay out. With no load on the outputs the model matched the flat
+  netlist to 0.1 ps on five of the worst outputs at SS in a separate run. The
+  error grows with the chip's load and is largest on ``scan_out[15]``, whose
+  buffer sits at the south edge, about 240 um of wire from its pin on the west
+  edge.
+- ``write_timing_model`` writes the late clock-to-output only, so the chip's
+  hold check on a block output uses the late figure and is optimistic. This
+  figure is shown by the check and not judged.
+
+Until the model carries both, early chip timing with the model adds 20 ps to
+the clock-to-output of every block output for setup and 25 ps to the hold
+requirement of every path from a block output, which cover the worst
+differences above at the 4 fF load. Chip sign-off times the copies flat with
+``vdc.v`` and the SPEF of each corner, which the hand-off set holds for that
+purpose.
+
+Estimates
+---------
+
+Both SRAM macros have timing and power views at the typical corner only, so
+these figures rest on typical data and are estimates:
+
+- the power of the SRAM macros, and with it the static drop and the total
+  power above
+- every path that starts or ends at an SRAM, including the hold miss at the
+  write-data pins listed below
+- the clock insertion at the SRAM clock pins, which uses their typical pin
+  capacitance
+
+The port arcs of the model start or end at registers and pass through no SRAM,
+but the clock insertion inside them shares the tree that drives the SRAM clock
+pins.
+
+Open items of the fourth pass
+-----------------------------
+
+These items of the fourth pass concern the chip. The README lists the whole
+state of sign-off.
+
+- Setup misses by 65 ps at SS in functional mode on 200 internal endpoints.
+  In the sign-off run every path from or to a port passes at every corner.
+- Hold misses by 10 ps at FF on three write-data pins of
+  ``u_bank[0].u_data[0]``.
+- 18 pins exceed the slew limit after routing.
+- The router left 60 markers in one spot over ``u_bank[0].u_data[2]``, which
+  give six LVS shorts.
+- The clock-layer report (``clock_layers.rpt``) fails, with 127 pieces of
+  clock trunk wire off M6 and M7 away from pins.

@@ -147,6 +147,28 @@ KLayout, Verilator, Icarus Verilog, Rumur (Debian package `rumur`, for
 `make model`), Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`.
 
+## Hand-off views
+
+`make views` writes the set that chip integration takes into `build/vdc/views/`,
+all from the final database, and `doc/integration.rst` describes how four copies
+are placed. The rule reports go in with the verdict they measured.
+
+| view | file | built by |
+|---|---|---|
+| layout | `vdc.gds` | copy of the GDS that `make finish` streams from the final DEF |
+| abstract | `vdc.lef` | `write_abstract_lef` without the reserved-track blockages, then a check that no M7 shape lies on a reserved track |
+| netlist | `vdc.v` | `write_verilog -remove_cells` with every master that has no signal pin (taps and fillers in the fourth pass) |
+| constraints | `vdc_func.sdc`, `vdc_shift.sdc` | `constraints/vdc.sdc` read in each mode on the final database and written with `write_sdc` |
+| parasitics | `vdc_slow.spef`, `vdc_fast.spef` | OpenRCX extraction of the final database, one session a corner |
+| timing models | `vdc_slow.lib`, `vdc_fast.lib` | `write_timing_model`, one session a corner, from `vdc_func.sdc` without `set_driving_cell` (kept as `vdc_slow.model.sdc`, `vdc_fast.model.sdc`) |
+| scan chains | `vdc_scan.def` | the DEF SCANCHAINS that scan stitching wrote, walked chain by chain through `vdc.v` and required to match cell for cell |
+| rule reports | `reserved_tracks.rpt`, `clock_layers.rpt` | `flow/report_reserved_tracks.tcl` and `flow/report_clock_layers.tcl` on the final database |
+
+`make check-model` (also part of `make checks`, about 3 minutes) compares both
+timing models with the flat netlist at their corner. On the fourth pass it
+fails on the clock-to-output of 7 outputs at the slow corner and 23 at the fast
+one, for the reason given in `doc/integration.rst`.
+
 ## Layout of the repository
 
 | folder | contents |
