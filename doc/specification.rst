@@ -634,13 +634,16 @@ sides of it and cost about 420 ps of placed setup slack
 Pins
 ~~~~
 
-Pins are placed by script by interface and edge. Signal pins use M4 and M6 on
-the east and west edges and M5 and M7 on the north and south edges. The east
-and west pins are kept below the memory row.
+Pins are placed by script by interface and edge. The pin placer may use M4
+and M6 on the east and west edges and M5 and M7 on the north and south edges,
+at least one track apart, and it puts each pin near the logic that the pin
+serves. The east and west pins are kept below the memory row. In the fourth
+pass it used M4 and M6 on the east edge, M5 alone on the north and south edges
+and M4 alone on the west edge (the integration notes give the pin map).
 
 =================== ======= =============== ==========
 interface           edge    pins at three   layers
-                            lanes
+                            lanes           allowed
 =================== ======= =============== ==========
 request and result  east    499             M4, M6
 L2 read (AXI4)      north   324             M5, M7
@@ -650,7 +653,9 @@ scan                west    33              M4, M6
 =================== ======= =============== ==========
 
 The east edge below the row, about 86 um, has about 1,800 M4 and 1,350 M6
-tracks, so the 499 request and result pins take about one track in six. The
+tracks, so the 499 request and result pins need about one track in six. The
+placer packed them into about 17 um of that edge beside the lanes in the fourth
+pass (y 72 to 89 um). The
 ``clk`` pin is placed at the middle of the south edge on M5, under the tag
 SRAMs, from where the tree reaches the register groups and the memory row
 evenly.
