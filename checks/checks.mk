@@ -43,11 +43,14 @@ checks-outline: $(PLATFORM_DIR)/platform.tcl
 check-model: $(PLATFORM_DIR)/platform.tcl
 	checks/model_check.sh $(VIEWS)
 
-# the control mutant that the sign-off mutation run leaves alive must be proven equal at the
-# ports, and a mutant with a visible effect must be told apart by the same flow
+# the control mutants that the sign-off mutation run leaves alive must be proven equal at the
+# ports, and for each model a mutant with a visible effect must be told apart by the same flow
 .PHONY: check-mutant
 check-mutant:
 	checks/mutant_equivalence/run.sh slot
-	@status=0; checks/mutant_equivalence/run.sh error || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "CHECK_MUTANT FAIL: the flow did not tell the visible mutant apart"; exit 1; fi; \
+	checks/mutant_equivalence/run.sh parse_valid
+	@for visible in error clock_enable; do \
+	  status=0; checks/mutant_equivalence/run.sh $$visible || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "CHECK_MUTANT FAIL: the flow did not tell the visible mutant $$visible apart"; exit 1; fi; \
+	done; \
 	echo "CHECK_MUTANT PASS"

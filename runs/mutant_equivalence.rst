@@ -1,5 +1,13 @@
-Surviving control mutant
-========================
+Surviving control mutants
+=========================
+
+Two control mutants survive the sign-off mutation runs, 90 in the fourth
+pass's run and 109 since commit d1df133. ``make check-mutant`` proves each
+equal to the RTL at the ports of ``vdc`` from reset, and runs the same flow on
+a mutant with a visible effect, which it must tell apart.
+
+Control mutant 90
+-----------------
 
 The mutation run of the fourth pass's sign-off (out folder
 ``build/signoff/vdc-make/mutants``, RTL of commit 84971e9) caught every
@@ -17,7 +25,7 @@ below prove that no input sequence from reset tells it apart from the RTL at
 the ports of ``vdc``, so no testbench case can kill it.
 
 Why no test can kill it
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rel_slot`` is a queue register that loads only when a pass is released, and
 ``rel_valid`` is high in the next cycle. Every pass of a group carries the
@@ -33,7 +41,7 @@ the RTL's register holds. At every other edge it feeds lane stages that are
 marked invalid, and the output skid never takes a result from those.
 
 Method
-------
+~~~~~~
 
 Two proofs carry this argument, both run by SymbiYosys with the ``smtbmc``
 engine and Yices on the RTL as ``read_slang`` reads it. The pair check
@@ -93,7 +101,7 @@ written under the queue's own write condition, records whether lane 1 was
 served earlier in its group.
 
 Assumptions
------------
+~~~~~~~~~~~
 
 - Functional mode: ``scan_en`` is tied to 0.
 - The core reset is asserted in the first cycle and never again. From an
@@ -119,7 +127,7 @@ Assumptions
   a property.
 
 Results
--------
+~~~~~~~
 
 All runs are from one ``make check-mutant`` with
 ``VDC_CHECK_DIR=/var/cache/vdc/mutant`` (out folder
@@ -167,7 +175,7 @@ to be clear there. ABC's PDR on the release model without invariants was
 still open at frame 19 after 24 minutes and was stopped.
 
 Failing inputs
---------------
+~~~~~~~~~~~~~~
 
 The same flow, run on lane 1's error register loading every cycle (``run.sh
 error``, out folder ``mutant_equivalence/error``, 40 s for the bounded run),
@@ -215,7 +223,7 @@ Both failing runs exit with status 1, which ``make check-mutant`` requires of
 the error mutant. The tag stage mutant is not part of the target.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - Scan shift mode, and a core reset after the first cycle.
 - The fabric side and its reset, which lie outside both proofs.
@@ -224,3 +232,177 @@ Not checked
 - Lanes 0 and 2, which the survivor does not touch, and a lane count other
   than 3.
 - The testbench itself. No run of it was made for this record.
+
+Control mutant 109
+------------------
+
+The mutation run of commit d1df133 (``signoff run signoff/vdc.toml --only
+mutants,coverage``, out folder ``build/ci/f3_mut``) drew control mutant 109 in
+place of 106, whose decode that commit removed, and left it alive beside 90::
+
+   109,control,survived,,rtl/vdc_lane.sv:171: g_lane[1].u_lane.parse_valid stuck at 1
+
+In the mutated netlist the flop stays, and both of its readers take 1 instead:
+lane 1's clock enable and the input of its ``window_valid``. Lane 1's clock
+gate therefore opens in every cycle in which the lanes advance, and its stage
+flags from ``window_valid`` to ``out_valid`` go high after reset and stay
+high. The mutation run's bench run on it (``+test=axi_error``,
+``mutants/runs/109.log`` of that folder) passes.
+
+Why no test can kill it
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 1's stage flags feed only the next flag and the lane's own clock enable.
+``vdc.sv`` leaves lane 1's ``out_valid`` and ``out_side`` unconnected, and the
+output skid takes the results of all lanes when lane 0's ``out_valid`` is high
+and the lanes advance. In the RTL every lane sees the same ``lane_valid``,
+``advance`` and reset, so lane 1's flags equal lane 0's in every cycle.
+
+Every register of the lane, the vertex and error bits included, loads from
+the stage before it at each edge of the lane's gated clock. None has an
+enable of its own or feeds back, and the units between the stages hold no
+registers. A lane therefore carries nothing from one group to the next.
+
+The mutant's gate is open whenever the RTL's gate is. It also opens when the
+lanes advance while no stage holds a group and ``lane_valid`` is low, and
+those extra edges load only stages that lane 0 marks invalid. From the edge
+that takes a group into the lane to the edge that hands its result to the
+skid, both gates open exactly when the lanes advance or ``scan_en`` is high,
+so the result is the same in both designs.
+
+Method
+~~~~~~
+
+The proof uses the flow of mutant 90 on a pair model of its own
+(``checks/mutant_equivalence/lane_pair.sv``). ``run.sh parse_valid`` makes the
+mutant lane from a copy of ``rtl/vdc_lane.sv`` in the build folder, in which
+every read of ``parse_valid`` becomes ``1'b1`` as in the mutation run's
+netlist, and checks that exactly the two reading lines change. The model holds
+lane 0, lane 1 of the RTL, lane 1 of the mutant, and an output skid with its
+port register for each design. Lane 0 is the same in both designs and is
+shared. Its ``out_valid`` and stream feed both skids, and its results are free
+inputs, as are those of lane 2.
+
+The lane input registers are inputs of the model, free in every cycle, so no
+cut point is needed inside the RTL. As for mutant 90, ``run.sh`` checks on the
+flattened RTL of ``vdc`` that the forward cone of
+``g_lane[1].u_lane.parse_valid``, taken over whole wires and through the
+lane's clock gate, reaches ``vo_data``, ``vo_error``, ``vo_mask`` and
+``vo_stream`` and no other port. ``vo_stream`` is in it only because the skid
+entry is one register.
+
+================================ =============================================
+lane pair check                  content
+================================ =============================================
+shared                           lane 0 (for the result valid and stream)
+free in every cycle              lane input registers (``lane_valid``, vertex,
+                                 error, slot, line, stream), results of lanes
+                                 0 and 2, ``vo_ready``, ``scan_en``, ``rst_n``
+                                 after the first cycle
+compared on every cycle after    ``vo_valid``, ``vo_mask``, ``vo_error``,
+reset                            ``vo_stream``, ``advance``, ``skid_busy``
+compared from the first load     ``vo_data``
+after reset
+invariants proved with it        lane 1 stage flags of the RTL equal to lane
+                                 0's, every lane 1 stage equal in both designs
+                                 where it is valid, skid occupancy and indices,
+                                 skid entries equal where they are in use
+================================ =============================================
+
+The skid entries are mapped to flops before the proof. In two earlier runs of
+the same induction on this machine, that took it from 993 s to 589 s.
+
+Assumptions
+~~~~~~~~~~~
+
+- The core reset is asserted in the first cycle. After it ``rst_n`` is free,
+  so a core reset at any later cycle is covered.
+- ``scan_en`` is free. In the RTL it only opens clock gates. The scan chains
+  stitched into the netlist are not in the model.
+- The clock gates are modelled as for mutant 90, and the build fails if any
+  flop is left on another clock.
+- The free lane inputs cover whatever the crossbar can drive, and the free
+  results whatever lanes 0 and 2 can give, so a proof on the model holds for
+  the RTL.
+- Registers that reset does not clear start from independent values in the
+  two designs, so ``vo_data`` is compared from its first load after the first
+  reset.
+
+Results
+~~~~~~~
+
+All runs are from one ``make check-mutant`` with
+``VDC_CHECK_DIR=/var/cache/vdc/m109/checks`` (out folder
+``mutant_equivalence/parse_valid``), on the working tree of commit d1df133
+with these check files not yet committed. Times are wall clock. The whole
+target took 27 minutes, 9 of them for mutant 109 and 1 for its visible
+variant below. Mutant 90's runs passed again in it, the pair induction in
+767 s.
+
+============== ================ ======================== ========== ======
+run            model            engine, depth            result     time
+============== ================ ======================== ========== ======
+lane_prove     lane, invariants k-induction, 2           PASS       499 s
+lane_bmc       lane, ports only ABC bmc3, 20 from reset  PASS       21 s
+lane_cover     lane, ports only cover, up to 20          PASS       14 s
+============== ================ ======================== ========== ======
+
+The lane pair model has 13,599 cells and 5,511 flip-flop bits, 1,572 of them
+the skid entries. Under the assumptions above, the proof shows that the mutant
+and the RTL give the same values at every port of ``vdc`` from reset.
+
+The bounded run leaves ``vo_data`` out. With it compared, ABC passed frame 7
+in under a second and was still in frame 8, the first in which a lane result
+can reach the port, after six minutes, when it was stopped. The induction
+covers ``vo_data``. The cover run reaches an extra edge of the mutant's gate
+that loads a line other than the one in the RTL's parse stage (cycle 1), and
+after such an edge a masked-in lane 1 result without error at the port
+(cycle 9).
+
+Each structural check of the build was seen to fail once on a bad input. The
+fanout check fails for lane 0's ``parse_valid``, whose cone also reaches
+``vo_valid``, ``vi_ready``, ``axi_araddr``, ``axi_arid``, ``axi_arvalid`` and
+``ahb_hrdata``. The clock check fails on the lane model when ``formalff
+-declockgate`` is left out, and the check of the mutated copy fails when it
+expects three changed lines instead of two.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+The same flow, run on lane 1's clock gate held open (``run.sh
+clock_enable``, out folder ``mutant_equivalence/clock_enable``, 27 s for
+the bounded run), reports a difference at ``vo_mask`` and ``vo_error`` in
+cycle 13 from reset::
+
+   step  rst_n  scan_en  lane_valid  lane_vertex  u_lane0.out_valid  u_lane1.encoded_vertex  u_lane1_mutant.encoded_vertex  advance  vo_ready  vo_valid  vo_mask  mutant_vo_mask
+   0     0      0        0           00           0                  0                       0                              1        0         0         000      000
+   1     1      1        1           10           0                  0                       0                              1        0         0         000      000
+   2     1      0        1           00           0                  0                       0                              1        0         0         000      000
+   3     1      0        1           10           0                  0                       0                              1        0         0         000      000
+   4     1      0        0           10           0                  0                       0                              1        0         0         000      000
+   5     1      0        1           10           0                  0                       0                              1        0         0         000      000
+   6     1      0        0           00           0                  1                       1                              1        0         0         000      000
+   7     1      0        1           00           1                  0                       0                              1        0         0         000      000
+   8     1      0        0           00           1                  1                       1                              1        0         1         011      011
+   9     1      0        0           00           1                  1                       1                              1        0         1         011      011
+   10    1      0        0           00           0                  1                       1                              0        1         1         011      011
+   11    1      0        0           00           0                  1                       0                              1        1         1         000      000
+   12    1      0        0           00           1                  0                       0                              1        1         1         010      010
+   13    0      0        0           00           0                  0                       0                              1        0         1         010      000
+
+The lanes stall in cycle 10 with a group in the encode stage. The mutant's
+lane 1 moves it on and takes the bubble behind it, so when the lanes advance
+again, lane 0's result leaves with that bubble in lane 1, and ``vo_mask[1]``
+is 1 in the RTL and 0 in the mutant. Mutant 109 keeps ``advance`` in its gate
+and cannot do this. The run exits with status 1, which ``make check-mutant``
+requires of it. This stimulus was not run on the testbench.
+
+Not checked
+~~~~~~~~~~~
+
+- The synthesized and final netlists, and scan shift through the stitched
+  chains.
+- ``vo_data`` between reset and its first load.
+- Lanes 0 and 2, and a lane count other than 3.
+- The testbench, which is unchanged. No bench, mutation or coverage run was
+  made for this record.

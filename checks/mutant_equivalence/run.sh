@@ -8,6 +8,7 @@ work=${VDC_CHECK_DIR:-build/checks}/mutant_equivalence/$mutation
 prove_seconds=${VDC_MUTANT_PROVE_SECONDS:-5400}
 pair_depth=${VDC_MUTANT_PAIR_DEPTH:-24}
 release_depth=${VDC_MUTANT_RELEASE_DEPTH:-14}
+lane_depth=${VDC_MUTANT_LANE_DEPTH:-20}
 
 undecided() {
   echo "MUTANT_EQUIVALENCE FAIL ($mutation): $*"
@@ -27,13 +28,19 @@ root=$(pwd)
 # slot is the survivor, in which lane 1's slot register loads every cycle. error does the
 # same to lane 1's error register, which shows at the ports. tag_slot makes the tag stage
 # reload its slot every cycle, which breaks the pass rules that the pair check assumes.
+# parse_valid is the second survivor, lane 1's parse_valid stuck at 1 for every reader.
+# clock_enable holds lane 1's clock gate open, so the lane also moves while the lanes stall,
+# which shows at the ports.
 pair=yes
 release=yes
+lane=no
 case $mutation in
-  slot)     register=lane_slot; crossbar_target='lane_slot\[5\*l +: 5\] <= rel_slot\[5\*l +: 5\];' ;;
-  error)    register=lane_error; crossbar_target='lane_error\[l\] <= .*;' ; release=no ;;
-  tag_slot) register=lane_slot; crossbar_target='lane_slot\[5\*l +: 5\] <= rel_slot\[5\*l +: 5\];' ; pair=no ;;
-  *)        undecided "unknown mutation $mutation" ;;
+  slot)         register=lane_slot; crossbar_target='lane_slot\[5\*l +: 5\] <= rel_slot\[5\*l +: 5\];' ;;
+  error)        register=lane_error; crossbar_target='lane_error\[l\] <= .*;' ; release=no ;;
+  tag_slot)     register=lane_slot; crossbar_target='lane_slot\[5\*l +: 5\] <= rel_slot\[5\*l +: 5\];' ; pair=no ;;
+  parse_valid)  register=parse_valid; reads=2; pair=no; release=no; lane=prove ;;
+  clock_enable) register=clock_enable; reads=1; pair=no; release=no; lane=differ ;;
+  *)            undecided "unknown mutation $mutation" ;;
 esac
 
 # mutate one statement of a copy: the statement leaves its enable and loads every cycle
@@ -50,8 +57,24 @@ mutate() {
   mv "$copy.new" "$copy"
 }
 
-mutate rtl/vdc_crossbar.sv "$work/vdc_crossbar_mutant.sv" "$crossbar_target" info_load 'info_load || l == 1'
-sed -i 's/^module vdc_crossbar\b/module vdc_crossbar_mutant/' "$work/vdc_crossbar_mutant.sv"
+# stuck-at-1 copy, as in the mutation run's netlist: every read becomes 1'b1 and the driver stays
+stick() {
+  local source=$1 copy=$2 name=$3 count=$4
+  sed -e "/^\s*logic\b/b" -e "/^\s*$name <=/b" -e "/^\s*assign $name =/b" -e "s/\b$name\b/1'b1/g" \
+      "$source" > "$copy.new"
+  diff "$source" "$copy.new" > "$copy.diff" || true
+  [[ $(grep -c '^<' "$copy.diff" || true) -eq $count && $(grep -c '^>' "$copy.diff" || true) -eq $count ]] \
+    || undecided "the mutation did not change exactly the $count reads of $name in $source"
+  mv "$copy.new" "$copy"
+}
+
+if [[ $lane == no ]]; then
+  mutate rtl/vdc_crossbar.sv "$work/vdc_crossbar_mutant.sv" "$crossbar_target" info_load 'info_load || l == 1'
+  sed -i 's/^module vdc_crossbar\b/module vdc_crossbar_mutant/' "$work/vdc_crossbar_mutant.sv"
+else
+  stick rtl/vdc_lane.sv "$work/vdc_lane_mutant.sv" "$register" "$reads"
+  sed -i 's/^module vdc_lane\b/module vdc_lane_mutant/' "$work/vdc_lane_mutant.sv"
+fi
 
 mapfile -t sources < <(jq -r '.files[]' design.json)
 for source in "${sources[@]}"; do
@@ -72,20 +95,20 @@ fi
 # The lane and line clock gates become flop enables, which is what the cell does at a
 # rising edge. The clock checks fail if any flop is left on another clock.
 build_model() {
-  local name=$1 top=$2 cuts=$3 files=$4 cone=${5:-}
+  local name=$1 top=$2 cuts=$3 files=$4 extra=${5:-}
   cat > "$work/$name.ys" <<EOF
 read_slang --top $top $files
 hierarchy -top ${top%% *}
 proc
 flatten
-cutpoint $cuts
+${cuts:+cutpoint $cuts}
 opt_clean
 formalff -declockgate
 setattr -unset keep t:\$*ff*
 opt_clean
 select -assert-none t:\$*ff* %x:+[CLK] t:\$*ff* %d w:clk %d
 select -assert-none t:\$*ff* %x:+[C] t:\$*ff* %d w:clk %d
-$cone
+$extra
 tee -o $name.stat stat
 write_rtlil $name.il
 EOF
@@ -133,6 +156,27 @@ if [[ $release == yes ]]; then
   build_model release_ports 'release_order -G INVARIANTS=0' "$release_cuts" "$release_files" "$release_cone"
 fi
 
+if [[ $lane != no ]]; then
+  # As for the pair model, the lane pair compares only the output stage. The stuck signal
+  # reaches the whole lane through its clock gate.
+  cat > "$work/fanout.ys" <<EOF
+read_slang --top vdc $root/$here/clock_gate_model.sv $root/rtl/models/fakeram7_128x64.sv $root/rtl/models/fakeram_256x128.sv ${sources[*]/#/$root/}
+hierarchy -top vdc
+proc
+flatten
+opt_clean
+tee -o fanout.ports select -list w:g_lane?1?.u_lane.$register %co* o:* %i
+select -assert-none w:g_lane?1?.u_lane.$register %co* o:* %i o:vo_* %d
+EOF
+  (cd "$work" && yosys -q -l fanout.log fanout.ys > /dev/null 2>&1) || undecided "the fanout of $register reaches a port outside vo_*, or the RTL did not build, see $work/fanout.log"
+
+  # The skid entries are mapped to flops, because the induction takes far longer with them
+  # as memories.
+  lane_files="$root/$here/clock_gate_model.sv ${sources[*]/#/$root/} $work/vdc_lane_mutant.sv $root/$here/lane_pair.sv"
+  build_model lane 'lane_pair -G INVARIANTS=1' "" "$lane_files" memory_map
+  build_model lane_ports 'lane_pair -G INVARIANTS=0 -G COMPARE_DATA=0' "" "$lane_files" memory_map
+fi
+
 # formal jobs
 write_sby() {
   local name=$1 model=$2 top=$3 mode=$4 depth=$5 engine=${6:-smtbmc yices}
@@ -171,6 +215,15 @@ if [[ $release == yes ]]; then
   write_sby release_cover release_ports release_order cover "$release_depth"
   jobs+=(release_bmc release_cover release_prove)
 fi
+if [[ $lane != no ]]; then
+  write_sby lane_bmc lane_ports lane_pair bmc "$lane_depth" 'abc bmc3'
+  jobs+=(lane_bmc)
+fi
+if [[ $lane == prove ]]; then
+  write_sby lane_prove lane lane_pair prove 2
+  write_sby lane_cover lane_ports lane_pair cover "$lane_depth"
+  jobs+=(lane_cover lane_prove)
+fi
 
 # at most three solver processes at once, and a k-induction run takes two
 if [[ $pair == yes && $release == yes ]]; then
@@ -180,9 +233,14 @@ if [[ $pair == yes && $release == yes ]]; then
 elif [[ $pair == yes ]]; then
   run_sby pair_bmc & run_sby pair_cover & wait
   run_sby pair_prove
-else
+elif [[ $release == yes ]]; then
   run_sby release_bmc & run_sby release_cover & wait
   run_sby release_prove
+elif [[ $lane == prove ]]; then
+  run_sby lane_bmc & run_sby lane_cover & wait
+  run_sby lane_prove
+else
+  run_sby lane_bmc
 fi
 
 # verdict
@@ -198,7 +256,7 @@ for job in "${jobs[@]}"; do
 done
 
 found=no
-for job in pair_bmc release_bmc; do
+for job in pair_bmc release_bmc lane_bmc; do
   if [[ ${status[$job]:-} == FAIL ]]; then
     python3 "$here/trace.py" "${job%_bmc}" "$work/$job/engine_0/trace.vcd" > "$work/$job.trace" || undecided "could not read the trace of $job"
     column -t "$work/$job.trace"

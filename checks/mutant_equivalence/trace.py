@@ -38,6 +38,23 @@ RELEASE = [
     "u_vdc.rel_slot",
 ]
 
+LANE = [
+    "rst_n",
+    "scan_en",
+    "lane_valid",
+    "lane_vertex",
+    "u_lane0.out_valid",
+    "u_lane1.encoded_vertex",
+    "u_lane1_mutant.encoded_vertex",
+    "advance",
+    "vo_ready",
+    "vo_valid",
+    "vo_mask",
+    "mutant_vo_mask",
+]
+
+KINDS = {"pair": PAIR, "release": RELEASE, "lane": LANE}
+
 
 def read_vcd(path):
     codes = {}
@@ -72,7 +89,7 @@ def read_vcd(path):
 
 
 def main():
-    names = PAIR if sys.argv[1] == "pair" else RELEASE
+    names = KINDS[sys.argv[1]]
     rows = read_vcd(sys.argv[2])
     # one row per clock cycle, taken where clk is low
     steps = [row for row in rows if row.get("clk", "0") == "0"]

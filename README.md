@@ -134,7 +134,7 @@ of placement against 48%.
 | `make finish` | clock tree, routing, post-route repair, fill and GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the hand-off views, `signoff run signoff/vdc.toml --record`, the rule reports and the project's own checks, each run even after a failure |
 | `make eco` | repair on extracted parasitics after detailed routing and an incremental route; `make finish` reads its database |
-| `make check-mutant` | the formal check that the surviving control mutant of the sign-off mutation run is equal to the RTL at the ports (outside CI, about 25 minutes) |
+| `make check-mutant` | the formal checks that the surviving control mutants of the sign-off mutation runs (90 and 109) are equal to the RTL at the ports (outside CI, about 28 minutes) |
 | `make model` | the Murphi models of the cache protocol (outside CI) |
 
 Build output goes to `build/`, which may be a link to a cache folder. A stage
