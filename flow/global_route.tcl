@@ -71,13 +71,19 @@ if {$overflow <= $repair_overflow} {
 check_placement -verbose
 
 # route for detailed routing
-# The passes up to the fourth routed once without extra iterations and left 3,000 to 4,400
-# edges over, on M2 to M4 in the lane band and on M6 over the data memories beside the tag
-# memories, where detailed routing then left its markers. On the fourth pass's clock tree
-# database up to 100 extra iterations took the overflow from 4,350 edges to none in 83
-# minutes, with 11% more wire. The guides for detailed routing come from such a route of
-# the repaired cells.
-set final_overflow [route_globally 100 -congestion_report_file $report_dir/5_1_congestion_final.rpt]
+# The guides come from a route of the repaired cells without extra iterations, and the
+# overflow that it leaves goes to detailed routing. On the fifth pass's repaired cells, up to
+# 100 extra iterations took the overflow from 3,405 edges to none in 18 minutes, but did it by
+# detours: 727 nets got guides longer than twice their span plus 50 um (up to 14 times, on
+# tag-memory write data and read data), clock nets among them, and on those parasitics setup
+# at SS fell from -44.9 to -443.7 ps and hold at FF from +6.7 to -37.5 ps. With 30% of the
+# nets marked critical it was -544.8 ps. VDC_GR_FINAL_ITERATIONS sets the count for trials.
+set final_iterations 0
+if {[info exists ::env(VDC_GR_FINAL_ITERATIONS)] && $::env(VDC_GR_FINAL_ITERATIONS) ne ""} {
+  set final_iterations $::env(VDC_GR_FINAL_ITERATIONS)
+}
+set final_overflow [route_globally $final_iterations \
+  -congestion_report_file $report_dir/5_1_congestion_final.rpt]
 puts "global route overflow: $final_overflow"
 estimate_parasitics -global_routing
 
