@@ -64,5 +64,11 @@ mutproof  ede260f  formal          n/a  n/a    n/a  n/a      n/a n/a    survivin
 gr5b      9199464  global route    n/a  n/a    n/a  0        n/a n/a    same, repair without iterations stalled again, stopped, route_5.rst
 place5    b94034c  placement       -34  -3.5   n/a  n/a      n/a 24,042 tag compare change, func mode, flow WNS -32.0, tag_compare.rst
 eco4b     0bc8aa1* post-route rep. -33  -0.5   +5.4 n/a      n/a n/a    cells held, 348 nets, 5,536 router markers, not converged, eco_2.rst
-inval1    (this)   unit synthesis  n/a  n/a    n/a  n/a      n/a n/a    one-hot invalidation wake-up, 680 -> 585 ps, inval_onehot.rst
+inval1    d1df133  unit synthesis  n/a  n/a    n/a  n/a      n/a n/a    one-hot invalidation wake-up, 680 -> 585 ps, inval_onehot.rst
+pass_5    c3fa6c3  tree, hold      -35  -2.9   +13  n/a      n/a n/a    place5's placement, flow constraints, route_6.rst
+pass_5    c3fa6c3  global route    -48  -2.4   +10  3,274    n/a n/a    after repair; 100 extra iterations then 0 overflow at -444, hold -38, route_6.rst
+grv1      c3fa6c3* global route    -545 -232   -41  0        n/a n/a    same with 30% critical nets, route_6.rst
+grv2      c3fa6c3* global route    -45  -2.0   +7   3,405    n/a n/a    same without extra iterations, guides of the flow since 68c5c31, route_6.rst
+place6    d1df133  placement       -49  -10.5  n/a  1,864    n/a n/a    one-hot wake-up, func mode, flow WNS -42.3, inval_onehot.rst
+place6    d1df133  tree, hold      -24  -1.1   +12  n/a      n/a n/a    flow constraints, inval_onehot.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
