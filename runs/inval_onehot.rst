@@ -55,6 +55,27 @@ Checks of the change, in a clone with its own build folder:
   bits with the ``inval_take`` qualifier left out. It is not kept in the
   repository.
 
-Not run yet: placement, routing and sign-off with the change. The reorder
-queue's head select (the release loop, -13.2 ps after the swap) is not
-changed.
+The change was then run through placement, the clock tree and the global-route
+stage (``build/place6``, commit d1df133 up to placement and 68c5c31 from the
+tree on, 8 threads), beside the fifth pass, which has the tag compare change
+but not this one (``route_6.rst``). Placed timing is in functional mode with
+placement estimates; after the tree in the flow's constraints; at global
+route on the route's parasitics after repair:
+
+==================== ============== ============== ==============
+stage                place5 / pass_5 place6         note
+==================== ============== ============== ==============
+placement, func      -33.9 / -3.5   -49.0 / -10.5  WNS ps / TNS ns
+tree                 -35.1 / -2.9   -24.4 / -1.1
+global route         -44.9 / -2.0   -34.8 / -1.2   grv2 for pass_5
+overflow at GR       3,405          3,633          edges
+hold at GR (FF)      +6.7           +9.9           ps
+==================== ============== ============== ==============
+
+Placement moved the other way from the later stages. Its worst families are
+the lanes' data paths, which placement has put anywhere from -9 to -49 ps
+between runs of near netlists, while no invalidation family is among the
+worst at any stage. At global route the worst path runs from the crossbar's
+line register into lane 1's funnel step (-34.8 ps). The reorder queue's head
+select (the release loop, -13.2 ps after the swap on the fourth pass) is not
+changed and is not among the five worst paths at global route.
