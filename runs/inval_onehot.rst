@@ -73,8 +73,8 @@ hold at GR (FF)      +6.7           +9.9           ps
 ==================== ============== ============== ==============
 
 Placement moved the other way from the later stages. Its worst families are
-the lanes' data paths, which placement has put anywhere from -9 to -49 ps
-between runs of near netlists, while no invalidation family is among the
+the lanes' data paths, at -34 ps in ``place5`` and -49 ps here although
+neither change touches the lanes, and no invalidation family is among the
 worst at any stage. At global route the worst path runs from the crossbar's
 line register into lane 1's funnel step (-34.8 ps). The reorder queue's head
 select (the release loop, -13.2 ps after the swap on the fourth pass) is not
