@@ -13,11 +13,14 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-# input port buffers
+# port buffers
 # Every input meets a buffer of its own before any logic. The second pass's sign-off found 37
 # inputs (the AHB address among them) driving logic directly, and its one hold miss, -6.9 ps
-# on scan_in[5], ran from a port straight into a scan input.
-buffer_ports -inputs
+# on scan_in[5], ran from a port straight into a scan input. Every output leaves through a
+# buffer at its pin, so that the wire from the register stays inside the block's timing: the
+# fourth pass's timing models, which take no wire resistance between the driver and the pin,
+# gave a clock-to-output up to 16 ps shorter than the netlist with the port load there.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # electrical repair and setup at both corners

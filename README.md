@@ -32,7 +32,7 @@ are in `runs/pass_1.rst` and `runs/pass_2.rst`.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 943 ps | WNS -37 ps, TNS -6.6 ns in functional mode after placement, wires estimated (-122 ps in `pass_3` with the one-bank skid) | `pass_4` |
 | core clock after the tree | 943 ps | WNS -57 ps with propagated clocks in the flow's constraints, placement estimates | `pass_4` |
-| core clock at global route | 943 ps | WNS -75 ps, TNS -5.4 ns after repair on global-route parasitics | `pass_4` |
+| core clock at global route | 943 ps | WNS -75 ps, TNS -5.4 ns after repair on global-route parasitics (`pass_4`); -44.9 ps, TNS -2.0 ns in the fifth pass's stage, and -34.8 ps, TNS -1.2 ns with the one-hot wake-up change (`runs/route_6.rst`, `runs/inval_onehot.rst`) | `pass_4`, `grv2`, `place6` |
 | core clock at sign-off | 943 ps | setup -65 ps at SS in functional mode, 200 of 26,781 endpoints, 1.7 ns in all, extracted (-117 ps in `pass_3`, -211 ps in `pass_2`); TT passes. The post-route stage, run on a copy of the pass's routed database, gives -33.0 ps before its incremental route (`runs/eco_2.rst`) | `pass_4` |
 | scan shift | 100 MHz | setup met in `shift` mode; hold -10 ps at FF on the same 3 memory write-data pins as in `func` | `pass_4` |
 | hold | 0 ps at FF | -10 ps at FF on 3 memory write-data pins (fill data into `u_bank[0].u_data[0]`), every other endpoint met, with 6,067 hold buffers (HB delay cells); +5.4 ps after the post-route stage on a copy of the routed database, 0 slew violators there (`runs/eco_2.rst`) | `pass_4` |
@@ -40,7 +40,7 @@ are in `runs/pass_1.rst` and `runs/pass_2.rst`.
 | outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.07% at the start of placement (die 279.442 x 176.151 um, core 275.346 x 171.990 um) | `pass_4` |
 | size | 90,000 cells planned, at most 135,000 | 86,005 synthesized, 85,569 placed at three lanes | `pass_4` |
 | signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, grid to M9 | floorplan check of `pass_4` |
-| global route overflow | none | 4,350 edges (3,023 in `pass_3`); 0 with the router's extra iterations on the same clock tree database (`runs/route_5.rst`) | `pass_4` |
+| global route overflow | none | 4,350 edges (3,023 in `pass_3`); 3,405 in the fifth pass's stage and 3,633 with the one-hot wake-up change. The router's extra iterations reach 0, but by detours that take setup at SS from -44.9 to -443.7 ps, so the flow does not use them (`runs/route_6.rst`) | `pass_4`, `grv2`, `place6` |
 | detailed route | clean | 60 router markers in one spot over a data memory beside the east tag memory (10 in `pass_3`) | `pass_4` |
 | reserved M7 tracks | no block shape | report PASS: no block shape on the reserved tracks of the final database | `pass_4` |
 | clock wire above leaf buffers | M6 and M7 only | report FAIL: 127 trunk pieces of 297 trunk nets off M6 and M7 away from pins (103 in `pass_3`), laid by detailed routing off guides on M6 and M7 (`runs/clock_layers.rst`) | `pass_4` |
@@ -49,12 +49,12 @@ are in `runs/pass_1.rst` and `runs/pass_2.rst`.
 | static IR drop | at most 2% per rail | VDD 1.25% (8.8 mV), VSS 1.14% (8.0 mV), both at the west tag memory (3.65% on VDD in `pass_2`) | `pass_4` |
 | hit latency | at most 14 cycles | 12 | bench `workload` |
 | hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload` |
-| testbench, mutants, coverage | signoff bars | 12 runs pass; mutants 30 of 30 and control 19 of 20 (the survivor is proven equal at the ports from reset by `make check-mutant`, under the assumptions in `runs/mutant_equivalence.rst`); lines 100% (881 of 881), branches 99.7% (372 of 373) in `pass_4`, and 883 of 883 and 376 of 377 with the tag compare change (CI dry run of 9c58fbe) | `pass_4`, CI |
+| testbench, mutants, coverage | signoff bars | 12 runs pass; mutants 30 of 30 and control 19 of 20, lines 100% (881 of 881), branches 99.7% (372 of 373) in `pass_4`. With the one-hot wake-up change (d1df133): control 18 of 20, lines 888 of 888, branches 378 of 379 (CI dry run of 7a6a7dd). Both surviving control mutants (90 and 109) are proven equal at the ports from reset by `make check-mutant`, under the assumptions in `runs/mutant_equivalence.rst` | `pass_4`, CI |
 | DRC, LVS | SIGNOFF PASS | DRC passes every judged rule on the 101 of 504 windows that the deck runs; LVS finds 6 shorts, all in the router's one unrouted spot over `u_bank[0].u_data[2]` (`pass_3`: DRC and LVS pass) | `pass_4` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; electrical fails (18 slew misses with no row in `signoff/pending` at the start of the run); slack, LVS and routing are open in `signoff/pending` | `pass_4` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen. Later RTL changes need a
-reason from a report, a review or a failing test. Three have been made. Commit
+reason from a report, a review or a failing test. Four have been made. Commit
 05d1257 loads two MSHR registers one entry at a time, because the four-state
 reset check could not build the frozen RTL in Icarus. Commit 84971e9 holds the
 request skid in two banks with a bank pointer, because the placement report's
@@ -62,14 +62,17 @@ worst family ran from the tag stage's late hit select into the enables of the
 whole skid (`runs/place_4.rst`). The tag stage now compares the write-back row
 and the held row each from its register and selects the result with the set
 match, because the fourth pass's sign-off left the commit decision into the
-load enables failing on SLVT throughout (`runs/tag_compare.rst`). Cycle
-behaviour is unchanged by each. The first three
+load enables failing on SLVT throughout (`runs/tag_compare.rst`). Commit
+d1df133 sends the invalidation's MSHR number to the MSHRs one-hot from a
+register of its own, because the same sign-off left the invalidation's
+commit into the MSHRs' wake-up failing on SLVT throughout
+(`runs/inval_onehot.rst`). Cycle behaviour is unchanged by each. The first three
 full passes ran on the RTL before 84971e9, the fourth on 84971e9. The outline
 at freeze is recorded in `runs/pass_1.rst`.
 
 What is closed: the specification, interface and review documents (R1 to
 R17, each with its test or run), the cache protocol models (`make model`),
-the RTL with its testbench, reference model, mutants (the one survivor proven
+the RTL with its testbench, reference model, mutants (the two survivors proven
 equal at the ports) and coverage, placement within 5% of the period at SS
 (-37 ps in functional mode in `runs/place_4.rst`, -33.9 ps with the tag
 compare change in `runs/tag_compare.rst`), and a flow that runs from a clean
