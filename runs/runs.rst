@@ -72,4 +72,5 @@ grv2      c3fa6c3* global route    -45  -2.0   +7   3,405    n/a n/a    same wit
 place6    d1df133  placement       -49  -10.5  n/a  1,864    n/a n/a    one-hot wake-up, func mode, flow WNS -42.3, inval_onehot.rst
 place6    d1df133  tree, hold      -24  -1.1   +12  n/a      n/a n/a    flow constraints, inval_onehot.rst
 place6    68c5c31  global route    -35  -1.2   +10  3,633    n/a n/a    one-hot wake-up, repair, no extra iterations, inval_onehot.rst
+pbuf      d300a75  placement       -42  -6.2   n/a  n/a      n/a n/a    place6's global placement with output port buffers, flow mode, 485 buffers within 11.4 um of their pins
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
