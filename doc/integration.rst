@@ -372,7 +372,9 @@ model's format and not in the block.
   netlist to 0.1 ps on five of the worst outputs at SS in a separate run. The
   error grows with the chip's load and is largest on ``scan_out[15]``, whose
   buffer sits at the south edge, about 240 um of wire from its pin on the west
-  edge.
+  edge. From commit d300a75 on, placement puts a buffer at every output pin
+  (within 11.4 um of it in a trial placement), which leaves almost no such wire
+  outside the model's reach. No full pass has run with it yet.
 - ``write_timing_model`` writes the late clock-to-output only, so the chip's
   hold check on a block output uses the late figure and is optimistic. This
   figure is shown by the check and not judged.
