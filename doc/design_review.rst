@@ -70,8 +70,12 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        data memory on M6 towards tag-compare logic placed in data channel 2.
        With the router's extra iterations the same clock tree database
        routes globally with 7 edges over in 50 iterations and none in up to
-       100 (``runs/route_5.rst``). Detailed routing has not yet run on such
-       a route. Open.
+       100 (``runs/route_5.rst``), but on the fifth pass's cells the
+       iterations did it by detours that took setup at SS from -44.9 to
+       -443.7 ps (``runs/route_6.rst``), so the flow routes without them.
+       Detailed routing on the fifth pass's route (3,405 edges over) ended
+       with no marker in six passes (``runs/pass_5.rst``). Open while the
+       global route overflows, in the lane band above all.
    * - R5
      - With every AHB-Lite input registered, HREADYOUT in the first data-phase
        cycle cannot depend on the transfer, so a read returns wrong data or an

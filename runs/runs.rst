@@ -73,4 +73,6 @@ place6    d1df133  placement       -49  -10.5  n/a  1,864    n/a n/a    one-hot 
 place6    d1df133  tree, hold      -24  -1.1   +12  n/a      n/a n/a    flow constraints, inval_onehot.rst
 place6    68c5c31  global route    -35  -1.2   +10  3,633    n/a n/a    one-hot wake-up, repair, no extra iterations, inval_onehot.rst
 pbuf      d300a75  placement       -42  -6.2   n/a  n/a      n/a n/a    place6's global placement with output port buffers, flow mode, 485 buffers within 11.4 um of their pins
+pass_5    68c5c31  detailed route  n/a  n/a    n/a  3,405    0   n/a    grv2's guides, six passes in 1 h 49 min, clock layers 122 pieces, pass_5.rst
+pass_5    d300a75  post-route rep. -43  n/a    +5.0 n/a      n/a n/a    extracted: -54.4 -> -43.1 ps, hold +6.6, slew 17 -> 0, 201 cells, 383 nets to route, pass_5.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
