@@ -369,9 +369,12 @@ set cells_before [cell_snapshot]
 # guides of this database leave without some pins (RSZ-0074, found route to 9 pins, expected
 # 10), so repair buffers on Steiner trees. Each group of edits up to legalization falls inside
 # an incremental global route, which then lays the changed nets and writes their guides.
+# The wires here are extracted, so the repair aims only 5% inside the limit, for the estimates
+# on the nets that it changes. At 20%, the global-route stage's aim, it added 181 buffers on
+# 124 nets of the fifth pass for 17 pins over the limit.
 est::set_parasitics_src placement
 global_route -start_incremental
-repair_design -slew_margin 20
+repair_design -slew_margin 5
 join_fence_groups
 set locked [lock_unchanged $cells_before]
 detailed_placement
