@@ -39,9 +39,12 @@ if {[info exists ::env(VDC_GR_REPAIR_OVERFLOW)] && $::env(VDC_GR_REPAIR_OVERFLOW
 if {$overflow <= $repair_overflow} {
   set repair_note "repair on global-route parasitics"
   # The second pass's sign-off, on extracted parasitics, found 315 pins over the 320 ps slew
-  # limit at SS (worst 418 ps) after this repair had cleared them on global-route estimates,
-  # so the repair aims 20% inside the limit.
-  repair_design -slew_margin 20
+  # limit at SS (worst 418 ps) after this repair had cleared them on global-route estimates.
+  # Aimed 20% inside the limit, the fifth pass still had 17 pins over it once routed (341 ps
+  # where the repair had aimed at 256 ps, in the lane band), and each repair after routing
+  # costs an incremental route of the whole block, so the repair aims 30% inside it.
+  set slew_margin 30
+  repair_design -slew_margin $slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_design.rpt
@@ -51,7 +54,7 @@ if {$overflow <= $repair_overflow} {
   # The fourth pass's 18 slew misses at sign-off were inputs of gates that setup repair had
   # cloned here after the electrical repair above (clone41894/A, 356 ps at SS), so the
   # electrical repair runs again on the cloned gates' nets.
-  repair_design -slew_margin 20
+  repair_design -slew_margin $slew_margin
   # On the fourth pass, hold at FF on extracted parasitics came out 20 ps below its figure
   # here on memory write-data pins (-10 ps against a margin of 10 ps), and every other
   # endpoint kept its margin. For this repair the memories' clock pins get 15 ps more hold
