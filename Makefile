@@ -5,7 +5,9 @@ SHELL := bash
 
 BUILD_DIR ?= build/vdc
 PLATFORM_DIR ?= build/platform
-VDC_THREADS ?= 8
+# Results repeat at one thread count, so a full pass runs at this one. Twelve leave three cores
+# to other work; CI runs its stages on eight.
+VDC_THREADS ?= 12
 VDC_VT ?= LVT RVT SLVT
 VDC_NETLIST ?= $(BUILD_DIR)/1_synth.v
 VDC_SDC ?= constraints/vdc.sdc
