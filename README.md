@@ -41,9 +41,9 @@ are in `runs/pass_1.rst` and `runs/pass_2.rst`.
 | size | 90,000 cells planned, at most 135,000 | 86,005 synthesized, 85,569 placed at three lanes | `pass_4` |
 | signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, grid to M9 | floorplan check of `pass_4` |
 | global route overflow | none | 4,350 edges (3,023 in `pass_3`); 3,405 in the fifth pass's stage and 3,633 with the one-hot wake-up change. The router's extra iterations reach 0, but by detours that take setup at SS from -44.9 to -443.7 ps, so the flow does not use them (`runs/route_6.rst`) | `pass_4`, `grv2`, `place6` |
-| detailed route | clean | 60 router markers in one spot over a data memory beside the east tag memory (10 in `pass_3`) | `pass_4` |
+| detailed route | clean | 60 router markers in one spot over a data memory beside the east tag memory (10 in `pass_3`); none after six passes in the fifth pass's route (`runs/pass_5.rst`) | `pass_4`, `pass_5` |
 | reserved M7 tracks | no block shape | report PASS: no block shape on the reserved tracks of the final database | `pass_4` |
-| clock wire above leaf buffers | M6 and M7 only | report FAIL: 127 trunk pieces of 297 trunk nets off M6 and M7 away from pins (103 in `pass_3`), laid by detailed routing off guides on M6 and M7 (`runs/clock_layers.rst`) | `pass_4` |
+| clock wire above leaf buffers | M6 and M7 only | report FAIL: 127 trunk pieces of 297 trunk nets off M6 and M7 away from pins (103 in `pass_3`, 122 of 311 in the fifth pass's route), laid by detailed routing off guides on M6 and M7 (`runs/clock_layers.rst`, `runs/pass_5.rst`) | `pass_4`, `pass_5` |
 | core clock skew | 80 ps | 68.1 ps at SS and 48.6 ps at FF over 12,682 sinks with extracted parasitics, own check PASS | `pass_4` |
 | SLVT share | at most 32% | 6.67% (6,288 of 94,340 cells); 7.19% after the post-route stage moves the cells of failing paths to SLVT (`runs/eco_2.rst`) | `pass_4` |
 | static IR drop | at most 2% per rail | VDD 1.25% (8.8 mV), VSS 1.14% (8.0 mV), both at the west tag memory (3.65% on VDD in `pass_2`) | `pass_4` |
@@ -82,20 +82,24 @@ fourth passes.
 
 What is open: setup timing at sign-off, the router's remaining markers and
 the shorts among them, clock wire off M6 and M7, and the checks listed in
-`signoff/pending`. Since the fourth pass the flow has changed in three places
-that no full pass has run yet. The global-route stage ends with a route of up
-to 100 extra iterations, which removed the overflow on the fourth pass's clock
-tree database but takes about 80 minutes (`runs/route_5.rst`); the stage as
-committed has not run as a whole. Detailed routing may take up to 20 passes.
-`finish` reads the post-route stage (`make eco`), which repairs slew and hold
-and moves the cells of failing setup paths to SLVT on extracted parasitics:
-on a copy of the fourth pass's routed database it took setup to -33.0 ps,
-hold to +5.4 ps and slew violators to none before its incremental route
-(`runs/eco_2.rst`). Its incremental route has not yet ended with zero
-markers: the router left thousands of markers (5,536 after the first pass of
-the last run) and stopped on flop pins without access (DRT-1231), each stop
-starting the route again.
-The tag compare change (2cdef39) has been placed but not yet routed.
+`signoff/pending`. No full pass has run since the fourth. A fifth pass was
+built in stages on the tag compare change (`runs/pass_5.rst`, `runs/route_6.rst`):
+its detailed route ended with no marker in six passes, on a global route that
+still overflows by 3,405 edges, because the router's extra iterations remove
+the overflow only by detours that take setup at SS from -44.9 to -443.7 ps
+(the flow no longer uses them). On extracted parasitics it has hold +6.6 ps
+at FF, 17 slew misses, and setup -54.4 ps, -43.1 ps after the post-route
+stage's SLVT swap, worst on the AXI `arready` path into the MSHRs. The
+clock-layer report still fails (122 pieces). The post-route stage's
+incremental route of its 201 added cells was running at this writing.
+
+Changes that no full pass has run yet: the one-hot wake-up (d1df133, -34.8 ps
+at global route against -44.9 ps without it, `runs/inval_onehot.rst`), a
+buffer at every output pin (d300a75), the global-route repair aiming 30%
+inside the slew limit (e576b63) and the post-route stage's 5% (65b8840), and
+full passes on 12 threads (3e79f6d). A full pass is estimated at five to six
+hours, most of it in detailed routing, the post-route stage's route when it
+has cells to place, and sign-off.
 
 ## Sign-off notes
 
