@@ -39,11 +39,12 @@ if {[info exists ::env(VDC_GR_REPAIR_OVERFLOW)] && $::env(VDC_GR_REPAIR_OVERFLOW
 if {$overflow <= $repair_overflow} {
   set repair_note "repair on global-route parasitics"
   # The second pass's sign-off, on extracted parasitics, found 315 pins over the 320 ps slew
-  # limit at SS (worst 418 ps) after this repair had cleared them on global-route estimates.
-  # Aimed 20% inside the limit, the fifth pass still had 17 pins over it once routed (341 ps
-  # where the repair had aimed at 256 ps, in the lane band), and each repair after routing
-  # costs an incremental route of the whole block, so the repair aims 30% inside it.
-  set slew_margin 30
+  # limit at SS (worst 418 ps) after this repair had cleared them on global-route estimates,
+  # so the repair aims 20% inside the limit. The fifth pass still had 17 pins over it once
+  # routed, which the post-route stage repairs. Aimed 30% inside, the repair put 1,126 buffers
+  # in place of 655 on the one-hot wake-up's tree and lengthened the repeater chains of the
+  # output skid's broadcast to the memory enables, which then failed by 50.5 ps.
+  set slew_margin 20
   repair_design -slew_margin $slew_margin
   global_route -start_incremental
   detailed_placement

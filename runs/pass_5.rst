@@ -83,3 +83,17 @@ The worst setup path after the swap is no longer inside the cache control:
 buffers, all SLVT, with the capturing flop's clock 64 ps earlier than the
 mean clock arrival from which the AXI input budget is counted. This pass
 does not have the one-hot wake-up change.
+
+Slew margin at global route
+---------------------------
+
+To spare the post-route stage its route, the global-route stage's repair was
+set to aim 30% inside the slew limit (e576b63) and tried on the clock tree of
+``place6`` (``build/gr30``). It inserted 1,126 buffers in 539 nets against
+655 in 351 at 20%, and after setup repair the worst path was the output
+skid's ``skid_busy`` broadcast to the memory enables, through 17 repeaters,
+at -50.5 ps (TNS -1.1 ns) against -34.8 ps (-1.2 ns) at 20%. The drivers of
+the fifth pass's slew misses after routing are four INVx1 cells, three scan
+flops and one BUFx16f already on SLVT, so a threshold-voltage swap of the
+driver would not remove them all either. The stage aims 20% inside the limit
+again, and the post-route stage repairs what routing leaves, 5% inside it.
