@@ -95,9 +95,9 @@ incremental route of its 201 added cells was running at this writing.
 
 Changes that no full pass has run yet: the one-hot wake-up (d1df133, -34.8 ps
 at global route against -44.9 ps without it, `runs/inval_onehot.rst`), a
-buffer at every output pin (d300a75), the global-route repair aiming 30%
-inside the slew limit (e576b63) and the post-route stage's 5% (65b8840), and
-full passes on 12 threads (3e79f6d). A full pass is estimated at five to six
+buffer at every output pin (d300a75), the post-route stage's electrical
+repair aiming 5% inside the slew limit (65b8840), and full passes on 12
+threads (3e79f6d). A full pass is estimated at five to six
 hours, most of it in detailed routing, the post-route stage's route when it
 has cells to place, and sign-off.
 
