@@ -78,6 +78,18 @@ had to take longer paths than the global route. The stage's electrical
 repair, which aims 20% inside the limit, added 181 buffers on 124 nets, and
 hold repair 20 delay cells, so its route has 383 nets to lay.
 
+The stage's incremental route of the 383 nets then ended with no marker in
+four passes and without a pin-access stop, in 64 minutes on 8 threads beside
+another route on 7 (77 minutes for the whole stage)::
+
+   pass        0       1     2     3
+   markers     3,234   205   107   0
+
+On the fourth pass's routed block the same route had not converged (thousands
+of markers after five passes, two DRT-1231 stops, ``eco_2.rst``). The
+difference here is a block that detailed routing had left clean, with 383
+nets to lay rather than a block with markers and 909 or 348 nets.
+
 The worst setup path after the swap is no longer inside the cache control:
 ``axi_arready`` into ``u_mshr.issued[0]`` (-43.1 ps), eight cells and three
 buffers, all SLVT, with the capturing flop's clock 64 ps earlier than the

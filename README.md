@@ -91,7 +91,8 @@ the overflow only by detours that take setup at SS from -44.9 to -443.7 ps
 at FF, 17 slew misses, and setup -54.4 ps, -43.1 ps after the post-route
 stage's SLVT swap, worst on the AXI `arready` path into the MSHRs. The
 clock-layer report still fails (122 pieces). The post-route stage's
-incremental route of its 201 added cells was running at this writing.
+incremental route of its 201 added cells ended with no marker in four passes
+(64 minutes), so `finish` can read a clean post-route database.
 
 Changes that no full pass has run yet: the one-hot wake-up (d1df133, -34.8 ps
 at global route against -44.9 ps without it, `runs/inval_onehot.rst`), a
