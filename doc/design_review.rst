@@ -151,7 +151,9 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        drop of 3.65% with VSS within 2%. Third and fourth passes: IR drop
        within 2% on both rails, and 127 trunk pieces off M6 and M7 in the
        fourth, which detailed routing moves off guides that lie on M6 and M7,
-       mostly in the crowded lane band (``runs/clock_layers.rst``). Open.
+       mostly in the crowded lane band (``runs/clock_layers.rst``). The
+       fifth pass's route has 122 such pieces, 18 of the 20 listed in the
+       lane band (``runs/pass_5.rst``). Open.
    * - R13
      - ``hresetn`` rises and the master starts a transfer in the next cycle,
        as AHB-Lite allows. Behind a two-flop reset synchronizer the slave is
