@@ -79,3 +79,11 @@ worst at any stage. At global route the worst path runs from the crossbar's
 line register into lane 1's funnel step (-34.8 ps). The reorder queue's head
 select (the release loop, -13.2 ps after the swap on the fourth pass) is not
 changed and is not among the five worst paths at global route.
+
+Detailed routing of ``place6`` (7 threads, beside the fifth pass's route and
+post-route stage) ended with no marker after eight passes, in 2 h 22 min::
+
+   pass        0        1       2       3     4    5    6    7
+   markers     32,206   4,854   3,173   106   15   3    3    0
+
+Its post-route stage was started at this writing.

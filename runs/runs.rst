@@ -77,4 +77,5 @@ pass_5    68c5c31  detailed route  n/a  n/a    n/a  3,405    0   n/a    grv2's g
 pass_5    d300a75  post-route rep. -43  n/a    +5.0 n/a      n/a n/a    extracted: -54.4 -> -43.1 ps, hold +6.6, slew 17 -> 0, 201 cells, 383 nets to route, pass_5.rst
 gr30      e576b63  global route    -51  -1.1   +10  3,613    n/a n/a    place6's tree, slew aimed 30% inside: 1,126 buffers, skid broadcast to memory enables -50.5, pass_5.rst
 pass_5    d300a75  post-route rte  n/a  n/a    n/a  n/a      0   25,188 the stage's incremental route of 383 nets, four passes in 64 min, pass_5.rst
+place6    7a6a7dd  detailed route  n/a  n/a    n/a  3,633    0   n/a    one-hot wake-up, eight passes in 2 h 22 min on 7 threads, inval_onehot.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
