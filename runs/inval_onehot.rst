@@ -86,4 +86,24 @@ post-route stage) ended with no marker after eight passes, in 2 h 22 min::
    pass        0        1       2       3     4    5    6    7
    markers     32,206   4,854   3,173   106   15   3    3    0
 
-Its post-route stage was started at this writing.
+The clock-layer report on that route fails with 138 trunk pieces off M6 and
+M7 of 339 trunk nets. The post-route stage (flow of 0f14920, 7 threads) then
+gave, on extracted parasitics::
+
+                                  before   repaired
+   setup slow wns (ps)             -40.8      -15.3
+   hold fast wns (ps)                4.9        7.8
+   max slew violators slow             9          0
+   cells added: 18
+   cells moved to SLVT: 341
+   SLVT share: 7.19%
+   nets to route: 32
+
+Against the fifth pass without the change (-54.4 ps before, -43.1 ps after
+the swap), no invalidation or AXI ``arready`` family is left among the worst.
+The worst after the swap are the output skid's ``skid_busy`` broadcast to the
+memory enables and to the reorder queue's ``candidate_info`` (-15.3 and
+-12.3 ps) and the tag stage's ``pass_fresh`` into ``push_slot`` (-13.4 ps),
+34 endpoints in all. The electrical repair, now aimed 5% inside the slew
+limit, added 16 buffers on 12 nets. The stage's route of its 32 nets was
+stopped at landing, so it has not been seen to end.

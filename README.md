@@ -94,8 +94,10 @@ clock-layer report still fails (122 pieces). The post-route stage's
 incremental route of its 201 added cells ended with no marker in four passes
 (64 minutes), so `finish` can read a clean post-route database.
 
-Changes that no full pass has run yet: the one-hot wake-up (d1df133, -34.8 ps
-at global route against -44.9 ps without it, `runs/inval_onehot.rst`), a
+Changes that no full pass has run yet: the one-hot wake-up (d1df133; routed
+in stages with no marker, -40.8 ps on extracted parasitics and -15.3 ps after
+the post-route stage's SLVT swap, against -54.4 and -43.1 ps without it,
+`runs/inval_onehot.rst`), a
 buffer at every output pin (d300a75), the post-route stage's electrical
 repair aiming 5% inside the slew limit (65b8840), and full passes on 12
 threads (3e79f6d). A full pass is estimated at five to six
