@@ -109,3 +109,12 @@ the fifth pass's slew misses after routing are four INVx1 cells, three scan
 flops and one BUFx16f already on SLVT, so a threshold-voltage swap of the
 driver would not remove them all either. The stage aims 20% inside the limit
 again, and the post-route stage repairs what routing leaves, 5% inside it.
+
+Finish and sign-off
+-------------------
+
+``make finish`` then ran on the post-route database in 2.5 minutes. The
+hand-off views and a ``signoff run`` on the pass (a checkout of 0f14920 with
+``rtl/`` of c3fa6c3, since the netlist predates d1df133, without
+``--record``) were started and stopped at landing before a verdict, so the
+pass has no sign-off figures.
