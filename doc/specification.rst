@@ -265,7 +265,9 @@ line's. A hit on a way that a live MSHR is filling makes the pass wait on that
 MSHR. A miss takes the way named by the victim bit unless that way is locked,
 and otherwise the other way. Whether the pass can commit is worked out for each
 pattern of miss bits while the compare runs, and the compare only selects the
-outcome. The pass commits when the queue is not full, no invalidation is in the
+outcome. The flag that picks the SRAM row over a held or written-back row is
+kept in two registers, one for the row select and one for the hit and commit
+outcome, so that the outcome does not wait behind the row select's fan-out. The pass commits when the queue is not full, no invalidation is in the
 tag stage, and every bank that misses has an unlocked way and a free MSHR (two
 MSHRs when both banks miss). On commit it allocates the MSHRs, writes its queue
 entry, and in the next cycle writes back the new row, with the tag valid in the
@@ -449,7 +451,9 @@ skid entry at a registered write index, also when it goes straight on to the
 port register, so ``vo_ready`` selects only the port register's load enable,
 the two indices and the skid flags. The head check stops releasing on a
 registered "skid not empty", and the lanes freeze one cycle later on a
-registered "skid full". The line of a pass released in the last cycle before a
+registered "skid full". The head check reads "skid not empty" from a register
+of its own (``release_room``), the complement of the skid flag, because the
+skid flag also selects every bit of the result. The line of a pass released in the last cycle before a
 stall therefore always lands in a lane input register. ``vo_valid``,
 ``vo_mask``, ``vo_error`` and ``vo_stream`` are reset, and ``vo_data`` is not.
 

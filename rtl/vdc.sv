@@ -376,7 +376,7 @@ module vdc #(
   assign axi_arburst = 2'd1;
 
   // reorder queue and release
-  logic               skid_busy;
+  logic               release_room;
   logic [1:0]         read_line;
   logic [15:0]        read_addr;
   logic               rel_valid;
@@ -418,7 +418,7 @@ module vdc #(
     .next_set     (read_set),
     .next_load    (queue_load),
     .lock         (queue_lock),
-    .room         (!skid_busy),
+    .room         (release_room),
     .fill_write   (fill_write),
     .read_enable  (read_line),
     .read_addr    (read_addr),
@@ -544,7 +544,7 @@ module vdc #(
     .lane_error  (out_error),
     .lane_stream (out_stream[0]),
     .advance     (advance),
-    .skid_busy   (skid_busy),
+    .release_room (release_room),
     .vo_valid    (vo_valid),
     .vo_ready    (vo_ready),
     .vo_data     (vo_data),

@@ -11,7 +11,7 @@ module vdc_output #(
   input  logic [LANES-1:0]      lane_error,
   input  logic [2:0]            lane_stream,
   output logic                  advance,
-  output logic                  skid_busy,
+  output logic                  release_room,
 
   output logic                  vo_valid,
   input  logic                  vo_ready,
@@ -35,7 +35,6 @@ module vdc_output #(
   assign incoming = {lane_stream, lane_error, lane_mask, lane_data};
 
   // release stops once the skid holds one result, and the lanes stop once it holds two
-  assign skid_busy = busy;
   assign advance = !full;
   assign arrive = lane_valid & advance;
   assign pending = busy | arrive;
@@ -62,6 +61,10 @@ module vdc_output #(
   assign bypass = free & !busy;
   assign take = free & busy;
 
+  logic busy_next;
+
+  assign busy_next = free ? full | (busy & arrive) : busy | arrive;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -69,15 +72,24 @@ module vdc_output #(
       write_index <= 1'b0;
       read_index <= 1'b0;
     end else begin
+      busy <= busy_next;
       if (free) begin
-        busy <= full | (busy & arrive);
         full <= 1'b0;
       end else begin
-        busy <= busy | arrive;
         full <= full | (busy & arrive);
       end
       write_index <= write_index ^ (arrive & !bypass);
       read_index <= read_index ^ take;
+    end
+  end
+
+  // release room for the reorder queue: the complement of busy in a register of its own,
+  // so that the queue's release does not wait behind busy's fan-out to the result select
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_room <= 1'b1;
+    end else begin
+      release_room <= !busy_next;
     end
   end
 

@@ -144,7 +144,6 @@ module vdc_tag_pipe #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
-      pass_fresh <= 1'b0;
       inval_valid <= 1'b0;
     end else begin
       if (group_advance[STEER_GROUP]) begin
@@ -152,8 +151,22 @@ module vdc_tag_pipe #(
       end else if (accept_if[steer_hit]) begin
         pass_valid <= 1'b0;
       end
-      pass_fresh <= group_advance[STEER_GROUP];
       inval_valid <= inval_take;
+    end
+  end
+
+  // fresh row flag
+  // the hit and commit outcome has a copy of its own, away from the row select's fan-out,
+  // and keep stops synthesis from merging the two
+  logic outcome_fresh;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_fresh <= 1'b0;
+      outcome_fresh <= 1'b0;
+    end else begin
+      pass_fresh <= group_advance[STEER_GROUP];
+      outcome_fresh <= group_advance[STEER_GROUP];
     end
   end
 
@@ -220,6 +233,7 @@ module vdc_tag_pipe #(
   logic [127:0] row;
   logic [127:0] other_row;
   logic [1:0]  use_sram;
+  logic [1:0]  outcome_sram;
   logic [1:0]  held_hit;
   logic [1:0]  held_way;
   logic [63:0] inval_row;
@@ -257,6 +271,7 @@ module vdc_tag_pipe #(
 
     assign match = write_valid[b] & write_same[b];
     assign use_sram[b] = pass_fresh & !match;
+    assign outcome_sram[b] = outcome_fresh & !match;
     assign other_row[64*b +: 64] = match ? write_row[64*b +: 64] : held_row[64*b +: 64];
     assign row[64*b +: 64] = use_sram[b] ? tag_rdata[64*b +: 64] : other_row[64*b +: 64];
 
@@ -327,11 +342,11 @@ module vdc_tag_pipe #(
   assign queue_fresh = group_hit[2*QUEUE_GROUP +: 2];
 
   for (genvar b = 0; b < 2; b++) begin : g_result
-    assign mshr_hit[b] = use_sram[b] ? mshr_fresh[b] : held_hit[b];
+    assign mshr_hit[b] = outcome_sram[b] ? mshr_fresh[b] : held_hit[b];
     assign miss[b] = op_used[b] & !mshr_hit[b];
-    assign queue_hit[b] = use_sram[b] ? queue_fresh[b] : held_hit[b];
+    assign queue_hit[b] = outcome_sram[b] ? queue_fresh[b] : held_hit[b];
     assign queue_miss[b] = op_used[b] & !queue_hit[b];
-    assign hit_way[b] = use_sram[b] ? group_way[2*QUEUE_GROUP + b] : held_way[b];
+    assign hit_way[b] = outcome_sram[b] ? group_way[2*QUEUE_GROUP + b] : held_way[b];
     assign waiting[b] = op_used[b] & queue_hit[b] & mshr_match[2*b + hit_way[b]];
     assign waiting_id[4*b +: 4] = mshr_match_id[4*(2*b + hit_way[b]) +: 4];
   end
@@ -359,8 +374,8 @@ module vdc_tag_pipe #(
     logic [1:0] hit_if;
     logic [1:0] miss_if;
 
-    assign hit_if[0] = use_sram[0] ? 1'(s % 2) : held_hit[0];
-    assign hit_if[1] = use_sram[1] ? 1'(s / 2) : held_hit[1];
+    assign hit_if[0] = outcome_sram[0] ? 1'(s % 2) : held_hit[0];
+    assign hit_if[1] = outcome_sram[1] ? 1'(s / 2) : held_hit[1];
     assign miss_if = op_used & ~hit_if;
     assign commit_if_hit[s] = room & commit_if_miss[miss_if];
     assign accept_if[s] = !pass_valid | commit_if_hit[s];

@@ -54,7 +54,7 @@ are in `runs/pass_1.rst` and `runs/pass_2.rst`.
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; electrical fails (18 slew misses with no row in `signoff/pending` at the start of the run); slack, LVS and routing are open in `signoff/pending` | `pass_4` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen. Later RTL changes need a
-reason from a report, a review or a failing test. Four have been made. Commit
+reason from a report, a review or a failing test. Five have been made. Commit
 05d1257 loads two MSHR registers one entry at a time, because the four-state
 reset check could not build the frozen RTL in Icarus. Commit 84971e9 holds the
 request skid in two banks with a bank pointer, because the placement report's
@@ -66,7 +66,11 @@ load enables failing on SLVT throughout (`runs/tag_compare.rst`). Commit
 d1df133 sends the invalidation's MSHR number to the MSHRs one-hot from a
 register of its own, because the same sign-off left the invalidation's
 commit into the MSHRs' wake-up failing on SLVT throughout
-(`runs/inval_onehot.rst`). Cycle behaviour is unchanged by each. The first three
+(`runs/inval_onehot.rst`). The output skid gives the reorder queue its
+release room from a register of its own, and the tag stage's hit and commit
+outcome reads a copy of the fresh-row flag, because the post-route stage on
+that change left both families behind large fan-out trees
+(`runs/register_copies.rst`). Cycle behaviour is unchanged by each. The first three
 full passes ran on the RTL before 84971e9, the fourth on 84971e9. The outline
 at freeze is recorded in `runs/pass_1.rst`.
 
