@@ -80,6 +80,8 @@ pass_5    d300a75  post-route rte  n/a  n/a    n/a  n/a      0   25,188 the stag
 place6    7a6a7dd  detailed route  n/a  n/a    n/a  3,633    0   n/a    one-hot wake-up, eight passes in 2 h 22 min on 7 threads, inval_onehot.rst
 place6    0f14920  post-route rep. -15  n/a    +7.8 n/a      n/a n/a    extracted: -40.8 -> -15.3 ps, hold +4.9, slew 9 -> 0, 18 cells, 32 nets; route stopped at landing
 pass_6    15a0c61  placement       -42  -6.2   n/a  n/a      n/a n/a    sixth full pass, flow mode, same figures as pbuf, pass_6.rst
+pass_6    15a0c61  tree, hold      -24  -0.93  +12  n/a      n/a n/a    flow constraints, pass_6.rst
 pass_6    15a0c61  global route    -29  -1.6   +10  3,797    n/a n/a    after repair, flow constraints, pass_6.rst
+pass_6    15a0c61  detailed route  n/a  n/a    n/a  3,797    32k n/a    first pass 32,426 markers, run ended by a machine restart, pass_6.rst
 copies    15a0c61* placement       -20  -1.4   n/a  n/a      n/a n/a    release room and tag outcome copies, 3 threads, register_copies.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
