@@ -1,8 +1,11 @@
 Surviving control mutants
 =========================
 
-Two control mutants survive the sign-off mutation runs, 90 in the fourth
-pass's run and 109 since commit d1df133. ``make check-mutant`` proves each
+Two control mutants survived the sign-off mutation runs, 90 in the fourth
+pass's run and 109 from commit d1df133 to 15a0c61; since 40e4fce the
+mutation run draws 109 no more and only 90 survives. Both models are kept.
+From 40e4fce the models read ``release_room`` where they read ``skid_busy``
+(``runs/register_copies.rst``). ``make check-mutant`` proves each
 equal to the RTL at the ports of ``vdc`` from reset, and runs the same flow on
 a mutant with a visible effect, which it must tell apart.
 
@@ -59,7 +62,7 @@ own crossbar, lane 1, output skid and port register. Lane 1 of the mutant
 takes its slot, vertex and error bits from the mutant crossbar and everything
 else from the shared registers. In ``vdc.sv`` nothing reads a lane or the
 output stage except the ports and the queue's ``room``, and ``advance`` and
-``skid_busy`` are compared, so the two designs cannot drift apart anywhere
+``release_room`` are compared, so the two designs cannot drift apart anywhere
 else. ``run.sh`` also checks this on the flattened RTL of ``vdc``. The
 forward cone of ``u_crossbar.lane_slot``, taken over whole wires, reaches the
 ports ``vo_data``, ``vo_error``, ``vo_mask`` and ``vo_stream`` and no other,
@@ -76,7 +79,7 @@ abstracted as free values        the queue's head entry (``head_info``,
                                  ``head_fail``), data SRAM read data, results
                                  of lanes 0 and 2
 compared on every cycle after    ``vo_valid``, ``vo_mask``, ``vo_error``,
-reset                            ``vo_stream``, ``advance``, ``skid_busy``
+reset                            ``vo_stream``, ``advance``, ``release_room``
 compared from the first load     ``vo_data``
 after reset
 invariants proved with it        skid occupancy and indices, release only
@@ -119,7 +122,7 @@ Assumptions
   the same state. ``vo_data`` is therefore compared only from its first load
   after reset.
 - The release check cuts the MSHR outputs, the SRAM outputs, the register
-  port at the fabric slave's outputs, ``skid_busy``, ``queue_lock``,
+  port at the fabric slave's outputs, ``release_room``, ``queue_lock``,
   ``port_busy``, the request stage's inputs to its group register, the tag
   stage's rows and hit select (``row``, ``other_row``, ``use_sram``) and the
   queue's ``head_pending``. It ties ``hclk`` to ``clk``, and its build fails
@@ -300,7 +303,7 @@ free in every cycle              lane input registers (``lane_valid``, vertex,
                                  0 and 2, ``vo_ready``, ``scan_en``, ``rst_n``
                                  after the first cycle
 compared on every cycle after    ``vo_valid``, ``vo_mask``, ``vo_error``,
-reset                            ``vo_stream``, ``advance``, ``skid_busy``
+reset                            ``vo_stream``, ``advance``, ``release_room``
 compared from the first load     ``vo_data``
 after reset
 invariants proved with it        lane 1 stage flags of the RTL equal to lane

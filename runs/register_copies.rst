@@ -63,8 +63,17 @@ folder:
   is the same ``else`` in ``rtl/vdc_ahb_slave.sv``). Control mutant 109 is no
   longer drawn.
 - ``make checks-reset-x``: PASS.
-- ``make check-mutant`` was not run again, since neither of its cut points
-  changed.
+- ``make check-mutant`` was not run with the change at first, on the
+  reasoning that its cut points had not changed. That was wrong: the pair
+  and lane models instantiate ``vdc_output`` with its ``skid_busy`` port,
+  and the release model cuts ``u_vdc.skid_busy``. Run on a clone of 40e4fce
+  (``/var/cache/vdc/cidry8``), the target failed at once, because the slot
+  pair model no longer built. The models now take the queue's ``room`` from
+  ``release_room`` and compare ``release_room`` in place of ``skid_busy``,
+  and the release model cuts ``release_room``. With that, ``make
+  check-mutant`` passes in 24 minutes: mutants 90 (slot) and 109
+  (``parse_valid``) proven, the visible mutants ``error`` and
+  ``clock_enable`` told apart.
 
 Placement
 ---------

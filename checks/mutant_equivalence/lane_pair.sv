@@ -38,7 +38,7 @@ module lane_pair #(
 
   // lane 0 gives the result valid and stream, lane 1 is decoded by each copy
   logic         advance;
-  logic         skid_busy;
+  logic         release_room;
   logic         first_valid;
   logic [2:0]   first_stream;
   logic         decoded_vertex;
@@ -137,7 +137,7 @@ module lane_pair #(
   logic [LANES-1:0]     vo_error;
   logic [2:0]           vo_stream;
   logic                 mutant_advance;
-  logic                 mutant_skid_busy;
+  logic                 mutant_release_room;
   logic                 mutant_vo_valid;
   logic [LANES*128-1:0] mutant_vo_data;
   logic [LANES-1:0]     mutant_vo_mask;
@@ -155,7 +155,7 @@ module lane_pair #(
     .lane_error  (result_error),
     .lane_stream (first_stream),
     .advance     (advance),
-    .skid_busy   (skid_busy),
+    .release_room (release_room),
     .vo_valid    (vo_valid),
     .vo_ready    (vo_ready),
     .vo_data     (vo_data),
@@ -175,7 +175,7 @@ module lane_pair #(
     .lane_error  (mutant_result_error),
     .lane_stream (first_stream),
     .advance     (mutant_advance),
-    .skid_busy   (mutant_skid_busy),
+    .release_room (mutant_release_room),
     .vo_valid    (mutant_vo_valid),
     .vo_ready    (vo_ready),
     .vo_data     (mutant_vo_data),
@@ -204,7 +204,7 @@ module lane_pair #(
       assert (mutant_vo_error == vo_error);
       assert (mutant_vo_stream == vo_stream);
       assert (mutant_advance == advance);
-      assert (mutant_skid_busy == skid_busy);
+      assert (mutant_release_room == release_room);
       if (COMPARE_DATA && result_loaded) begin
         assert (mutant_vo_data == vo_data);
       end

@@ -53,7 +53,7 @@ module mutant_pair #(
 
   // release stage of the queue, shared by both copies
   logic               advance;
-  logic               skid_busy;
+  logic               release_room;
   logic               rel_valid;
   logic [LANES-1:0]   rel_member;
   logic [LANES*4-1:0] rel_bank;
@@ -93,7 +93,7 @@ module mutant_pair #(
     .next_set     (next_set),
     .next_load    (next_load),
     .lock         (),
-    .room         (!skid_busy),
+    .room         (release_room),
     .fill_write   (fill_write),
     .read_enable  (),
     .read_addr    (),
@@ -295,7 +295,7 @@ module mutant_pair #(
   logic [LANES-1:0]     vo_error;
   logic [2:0]           vo_stream;
   logic                 mutant_advance;
-  logic                 mutant_skid_busy;
+  logic                 mutant_release_room;
   logic                 mutant_vo_valid;
   logic [LANES*128-1:0] mutant_vo_data;
   logic [LANES-1:0]     mutant_vo_mask;
@@ -313,7 +313,7 @@ module mutant_pair #(
     .lane_error  (result_error),
     .lane_stream (first_stream),
     .advance     (advance),
-    .skid_busy   (skid_busy),
+    .release_room (release_room),
     .vo_valid    (vo_valid),
     .vo_ready    (vo_ready),
     .vo_data     (vo_data),
@@ -333,7 +333,7 @@ module mutant_pair #(
     .lane_error  (mutant_result_error),
     .lane_stream (first_stream),
     .advance     (mutant_advance),
-    .skid_busy   (mutant_skid_busy),
+    .release_room (mutant_release_room),
     .vo_valid    (mutant_vo_valid),
     .vo_ready    (vo_ready),
     .vo_data     (mutant_vo_data),
@@ -362,7 +362,7 @@ module mutant_pair #(
       assert (mutant_vo_error == vo_error);
       assert (mutant_vo_stream == vo_stream);
       assert (mutant_advance == advance);
-      assert (mutant_skid_busy == skid_busy);
+      assert (mutant_release_room == release_room);
       if (COMPARE_DATA && result_loaded) begin
         assert (mutant_vo_data == vo_data);
       end

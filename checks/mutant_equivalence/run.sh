@@ -145,7 +145,7 @@ if [[ $release == yes ]]; then
   release_cuts+=" w:u_vdc.mshr_match w:u_vdc.mshr_match_id w:u_vdc.mshr_lock w:u_vdc.mshr_free_one"
   release_cuts+=" w:u_vdc.mshr_free_two w:u_vdc.mshr_first w:u_vdc.mshr_second w:u_vdc.mshr_idle"
   release_cuts+=" w:u_vdc.inval_valid w:u_vdc.inval_id w:u_vdc.inval_bank w:u_vdc.inval_set w:u_vdc.inval_way"
-  release_cuts+=" w:u_vdc.filled w:u_vdc.filled_id w:u_vdc.fill_write w:u_vdc.skid_busy"
+  release_cuts+=" w:u_vdc.filled w:u_vdc.filled_id w:u_vdc.fill_write w:u_vdc.release_room"
   release_cuts+=" w:u_vdc.u_request.next_valid w:u_vdc.u_request.next_mask w:u_vdc.u_request.next_stream"
   release_cuts+=" w:u_vdc.u_request.line w:u_vdc.u_request.slot w:u_vdc.u_request.error"
   release_cuts+=" w:u_vdc.u_queue.head_pending w:u_vdc.queue_lock w:u_vdc.port_busy"
