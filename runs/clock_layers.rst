@@ -49,3 +49,46 @@ database, but stopped at 10% of the router's first pass (3 threads), so it is
 not in the flow. The global route now removes its overflow (``route_5.rst``),
 which takes away the crowding that these detours sit in; the clock-layer
 report on a route from that global route has not been run yet.
+
+Seventh pass and a reroute without the trunk rule
+-------------------------------------------------
+
+The seventh pass (``pass_7.rst``) ends with 165 trunk pieces off M6 and M7
+away from pins, on 80 of its 338 trunk nets, the same count on the routed
+database (``5_route.odb``) and on the final one. A copy of the report that
+lists every piece (the committed report lists the first 20) gave:
+
+=================================== ======================= ===================
+grouping                            routed as in the flow   trunks laid again
+                                                            without the rule
+=================================== ======================= ===================
+pieces, nets                        165 on 80               102 on 45
+layer                               M5 120, M4 32, M3 11,   M5 83, M4 14, M3 4,
+                                    M2 2                    M2 1
+length                              114 under 0.25 um,      74 under 0.25 um,
+                                    26 to 1 um, 25 over     20 to 1 um, 8 over
+wire in the pieces                  135.7 um                66.1 um
+y from 40 to 80 um (lane band)      113                     76
+tree                                lane gate trees 112,    lanes 75,
+                                    register file 31, top   register file 16,
+                                    of ``clk`` 21, MSHR 1   top of ``clk`` 11
+trunk wire on M2 to M5              1,040.9 um              773.8 um
+=================================== ======================= ===================
+
+The short M5 pieces are the landings of via stacks where the route leaves M6
+for M4 away from a pin, and the M4 and M3 pieces are the runs between them.
+
+The trial (``/work/exp/clock_reroute.tcl``, outside the repository, on a copy
+of the pass's ``5_route.odb``, 3 threads) took the M6 double-spacing rule
+``clock_trunk`` off every trunk net, destroyed the trunk nets' wires and ran
+the detailed router again with the other nets in place: 53 minutes, 429
+markers after the first pass and none after the last. It removed 63 of the
+165 pieces, so the rule's spacing is one cause, but 102 pieces remain, three
+quarters of them in the lane band where M6 is most crowded, and the report
+still fails. The trial laid the trunks after every other net, which a flow
+run does not, so its count is not what the flow would give with the rule
+off. The specification (section Clock tree) allows the rule on M6 and does
+not require it. The flow keeps it for now: without it the report would still
+fail and the trunks would lose their double spacing on M6. A full pass with
+the rule off in ``flow/cts.tcl`` is the next step on this class; none has
+run.
