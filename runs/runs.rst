@@ -84,4 +84,11 @@ pass_6    15a0c61  tree, hold      -24  -0.93  +12  n/a      n/a n/a    flow con
 pass_6    15a0c61  global route    -29  -1.6   +10  3,797    n/a n/a    after repair, flow constraints, pass_6.rst
 pass_6    15a0c61  detailed route  n/a  n/a    n/a  3,797    32k n/a    first pass 32,426 markers, run ended by a machine restart, pass_6.rst
 copies    15a0c61* placement       -20  -1.4   n/a  n/a      n/a n/a    release room and tag outcome copies, 3 threads, register_copies.rst
+pass_7    40e4fce  placement       -20  -1.4   n/a  n/a      n/a n/a    seventh full pass, 12 threads, flow mode, 86,413 cells, pass_7.rst
+pass_7    40e4fce  tree, hold      -18  -0.63  +0.9 n/a      n/a n/a    1,900 tree buffers, pass_7.rst
+pass_7    40e4fce  global route    -50  -1.2   +11  3,835    n/a n/a    after repair, 3,638 before it, 276 hold buffers, pass_7.rst
+pass_7    40e4fce  detailed route  n/a  n/a    n/a  3,835    0   n/a    eight passes in 1 h 6 min on 12 threads, clock layers 165 pieces, pass_7.rst
+pass_7    40e4fce  post-route rep. -29  n/a    +5.8 n/a      n/a n/a    extracted: -28.9 -> -29.0 ps, hold -10.5 -> +5.8, slew 3 -> 0, 9 cells, 17 nets, route 0 markers
+pass_7    40e4fce  sign-off        -29  -0.32  +5.9 3,835    0   25,093 SIGNOFF FAIL on stale pending rows, clock slew at TT on 4 pins, model check PASS, pass_7.rst
+reroute   40e4fce* detailed route  n/a  n/a    n/a  n/a      0   n/a    pass_7's trunks laid again without the M6 rule: clock layers 165 -> 102, clock_layers.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
