@@ -12,46 +12,49 @@ returns misses out of order. The block is built flat on ASAP7 at 943 ps
 (1.06 GHz, SS corner) from SystemVerilog RTL to GDS with the project's own
 Yosys and OpenROAD scripts.
 
-![layout of the fourth full pass, final database, registers coloured by unit as the legend gives, other cells grey](runs/pass_4.png)
+![layout of the seventh full pass, final database, registers coloured by unit as the legend gives, other cells grey](runs/pass_7.png)
 
-`LANES` is 3. The fourth full pass synthesizes to 86,005 standard cells and
-places 85,569. The planned size is 90,000 cells at three lanes, taken from the
+`LANES` is 3. The seventh full pass synthesizes to 86,446 standard cells and
+places 86,413. The planned size is 90,000 cells at three lanes, taken from the
 first synthesis (`runs/synthesis.rst`); it corrected an early estimate of
 about 50,000 placed instances, with no logic added or removed.
 
 ## Targets and results
 
-The design is **not signed off**. Figures name the run that produced them
-(see `runs/runs.rst`). `pass_4` is the fourth full pass (`runs/pass_4.rst`),
-one uninterrupted `make signoff` from a clean clone of commit 84971e9, whose
-RTL holds the request skid in two banks. `pass_3` (`runs/pass_3.rst`) ran the
-same flow from commit 228d8b2 on the RTL before that change. Earlier passes
-are in `runs/pass_1.rst` and `runs/pass_2.rst`.
+The design is **not signed off**, and release 1.0 has not been made. The
+figures below come from `pass_7`, the seventh full pass (`runs/pass_7.rst`):
+one uninterrupted `make signoff` from a clean clone of commit 40e4fce, on 12
+threads, in 4 h 14 min. Other runs are named where they are used (see
+`runs/runs.rst`). Commits after 40e4fce change records, documents, the
+pending list and the mutant equivalence models, and no file that the flow
+builds from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | WNS -37 ps, TNS -6.6 ns in functional mode after placement, wires estimated (-122 ps in `pass_3` with the one-bank skid) | `pass_4` |
-| core clock after the tree | 943 ps | WNS -57 ps with propagated clocks in the flow's constraints, placement estimates | `pass_4` |
-| core clock at global route | 943 ps | WNS -75 ps, TNS -5.4 ns after repair on global-route parasitics (`pass_4`); -44.9 ps, TNS -2.0 ns in the fifth pass's stage, and -34.8 ps, TNS -1.2 ns with the one-hot wake-up change (`runs/route_6.rst`, `runs/inval_onehot.rst`) | `pass_4`, `grv2`, `place6` |
-| core clock at sign-off | 943 ps | setup -65 ps at SS in functional mode, 200 of 26,781 endpoints, 1.7 ns in all, extracted (-117 ps in `pass_3`, -211 ps in `pass_2`); TT passes. The post-route stage, run on a copy of the pass's routed database, gives -33.0 ps before its incremental route (`runs/eco_2.rst`) | `pass_4` |
-| scan shift | 100 MHz | setup met in `shift` mode; hold -10 ps at FF on the same 3 memory write-data pins as in `func` | `pass_4` |
-| hold | 0 ps at FF | -10 ps at FF on 3 memory write-data pins (fill data into `u_bank[0].u_data[0]`), every other endpoint met, with 6,067 hold buffers (HB delay cells); +5.4 ps after the post-route stage on a copy of the routed database, 0 slew violators there (`runs/eco_2.rst`) | `pass_4` |
-| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass `signoff --early` (sdc, constrained, exceptions) on the pass's global placement | `pass_4` |
-| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.07% at the start of placement (die 279.442 x 176.151 um, core 275.346 x 171.990 um) | `pass_4` |
-| size | 90,000 cells planned, at most 135,000 | 86,005 synthesized, 85,569 placed at three lanes | `pass_4` |
-| signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, grid to M9 | floorplan check of `pass_4` |
-| global route overflow | none | 4,350 edges (3,023 in `pass_3`); 3,405 in the fifth pass's stage and 3,633 with the one-hot wake-up change. The router's extra iterations reach 0, but by detours that take setup at SS from -44.9 to -443.7 ps, so the flow does not use them (`runs/route_6.rst`) | `pass_4`, `grv2`, `place6` |
-| detailed route | clean | 60 router markers in one spot over a data memory beside the east tag memory (10 in `pass_3`); none after six passes in the fifth pass's route (`runs/pass_5.rst`) | `pass_4`, `pass_5` |
-| reserved M7 tracks | no block shape | report PASS: no block shape on the reserved tracks of the final database | `pass_4` |
-| clock wire above leaf buffers | M6 and M7 only | report FAIL: 127 trunk pieces of 297 trunk nets off M6 and M7 away from pins (103 in `pass_3`, 122 of 311 in the fifth pass's route), laid by detailed routing off guides on M6 and M7 (`runs/clock_layers.rst`, `runs/pass_5.rst`) | `pass_4`, `pass_5` |
-| core clock skew | 80 ps | 68.1 ps at SS and 48.6 ps at FF over 12,682 sinks with extracted parasitics, own check PASS | `pass_4` |
-| SLVT share | at most 32% | 6.67% (6,288 of 94,340 cells); 7.19% after the post-route stage moves the cells of failing paths to SLVT (`runs/eco_2.rst`) | `pass_4` |
-| static IR drop | at most 2% per rail | VDD 1.25% (8.8 mV), VSS 1.14% (8.0 mV), both at the west tag memory (3.65% on VDD in `pass_2`) | `pass_4` |
-| hit latency | at most 14 cycles | 12 | bench `workload` |
-| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload` |
-| testbench, mutants, coverage | signoff bars | 12 runs pass; mutants 30 of 30 and control 19 of 20, lines 100% (881 of 881), branches 99.7% (372 of 373) in `pass_4`. With the one-hot wake-up change (d1df133): control 18 of 20, lines 888 of 888, branches 378 of 379 (CI dry run of 7a6a7dd). Both surviving control mutants (90 and 109) are proven equal at the ports from reset by `make check-mutant`, under the assumptions in `runs/mutant_equivalence.rst` | `pass_4`, CI |
-| DRC, LVS | SIGNOFF PASS | DRC passes every judged rule on the 101 of 504 windows that the deck runs; LVS finds 6 shorts, all in the router's one unrouted spot over `u_bank[0].u_data[2]` (`pass_3`: DRC and LVS pass) | `pass_4` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; electrical fails (18 slew misses with no row in `signoff/pending` at the start of the run); slack, LVS and routing are open in `signoff/pending` | `pass_4` |
+| core clock at SS, 0.63 V, 100 C | 943 ps | setup -29.0 ps in functional mode at sign-off, 54 of 26,817 endpoints, 0.322 ns in all, worst from the reorder queue's head into its release candidate (-65 ps in `pass_4`); TT +81.6 ps, FF +125.5 ps | `pass_7` |
+| core clock by stage | 943 ps | -20.3 ps after placement, -18.3 ps after the tree, -50.4 ps after global route and its repair, -28.9 ps on extracted parasitics, -29.0 ps after the post-route stage, whose SLVT swap found the worst path SLVT already | `pass_7` |
+| scan shift | 100 MHz | setup +4.66 ns at SS and hold +5.85 ps at FF in `shift` mode | `pass_7` |
+| hold | 0 ps at FF | +5.85 ps at FF, met at every corner and in both modes | `pass_7` |
+| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | `pass_7` |
+| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.14% at the start of placement (die 279.442 x 176.151 um, 49,224 um2; core 275.346 x 171.990 um) | `pass_7` |
+| size | 90,000 cells planned, at most 135,000 | 86,436 in sign-off's count of the synthesized netlist, 86,413 placed | `pass_7` |
+| signal layers, supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 | `pass_7` |
+| global route overflow | none | 3,835 edges (3,638 before repair). The router's extra iterations reach 0 only by detours that took setup at SS from -44.9 to -443.7 ps in an earlier trial (`runs/route_6.rst`), so the flow does not use them; design review R4 stays open | `pass_7` |
+| detailed route | clean | 0 markers after eight passes (1 h 6 min), and 0 after the post-route stage's incremental route; routing 0 violations, 0 shorts, 0 opens | `pass_7` |
+| reserved M7 tracks | no block shape | report PASS: no block shape on the 1,456 reserved tracks of the final database | `pass_7` |
+| clock wire above leaf buffers | M6 and M7 only | report FAIL: 165 trunk pieces of 338 trunk nets off M6 and M7 away from pins, 113 of them in the lane band (127 in `pass_4`); 102 when the trunks were laid again without the M6 spacing rule on a copy (`runs/clock_layers.rst`) | `pass_7`, `reroute` |
+| core clock skew | 80 ps | 68.2 ps at SS and 39.1 ps at FF over 12,700 sinks with extracted parasitics, own check PASS; sign-off's port skew 24.5 ps at SS (at most 47.2 ps) | `pass_7` |
+| clock slew | 60 ps at TT | FAIL: 75.9 ps on 4 of 12,777 clock pins, one leaf net of lane 2's line clock that spans the memory row's edge | `pass_7` |
+| slew, capacitance | Liberty limits | 0 pins over at any corner in either mode (worst slew 298 ps at SS against 320) | `pass_7` |
+| SLVT share | at most 32% | 5.87% (5,630 of 95,834 cells) | `pass_7` |
+| static IR drop | at most 2% per rail | VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag memory | `pass_7` |
+| hit latency | at most 14 cycles | 12 | bench `workload`, `pass_7` |
+| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload`, `pass_7` |
+| testbench, mutants, coverage | signoff bars | bench 16 of 16 items; mutants 30 of 30, control 19 of 20, lines 898 of 898, branches 384 of 385. The surviving control mutant 90 is proven equal at the ports from reset by `make check-mutant` (run on 40e4fce with the models' update of 2087ecb), under the assumptions in `runs/mutant_equivalence.rst` | `pass_7` |
+| gate-level simulation, equivalence | signoff bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | `pass_7` |
+| DRC, LVS | SIGNOFF PASS | DRC: 0 violations on the 101 of 504 windows that the deck runs; LVS: every item passes | `pass_7` |
+| timing models | within 5 ps of the block (the integration notes' tolerance) | `make check-model` PASS at SS and FF, largest difference 1.1 ps (16.3 and 18.8 ps in `pass_4`) | `pass_7` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack is open; clocks fails on the clock slew; routing, LVS and electrical fail only because `signoff/pending` still held the fourth pass's rows, under which nothing failed. The pending list now holds exactly this pass's misses | `pass_7` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen. Later RTL changes need a
 reason from a report, a review or a failing test. Five have been made. Commit
@@ -66,73 +69,71 @@ load enables failing on SLVT throughout (`runs/tag_compare.rst`). Commit
 d1df133 sends the invalidation's MSHR number to the MSHRs one-hot from a
 register of its own, because the same sign-off left the invalidation's
 commit into the MSHRs' wake-up failing on SLVT throughout
-(`runs/inval_onehot.rst`). The output skid gives the reorder queue its
-release room from a register of its own, and the tag stage's hit and commit
-outcome reads a copy of the fresh-row flag, because the post-route stage on
-that change left both families behind large fan-out trees
-(`runs/register_copies.rst`). Cycle behaviour is unchanged by each. The first three
-full passes ran on the RTL before 84971e9, the fourth on 84971e9. The outline
+(`runs/inval_onehot.rst`). Commit 40e4fce gives the reorder queue its release
+room from a register of its own in the output skid, and the tag stage's hit
+and commit outcome a copy of the fresh-row flag, because the post-route stage
+on the one-hot change left both families behind large fan-out trees
+(`runs/register_copies.rst`). Cycle behaviour is unchanged by each. The outline
 at freeze is recorded in `runs/pass_1.rst`.
 
 What is closed: the specification, interface and review documents (R1 to
 R17, each with its test or run), the cache protocol models (`make model`),
-the RTL with its testbench, reference model, mutants (the two survivors proven
-equal at the ports) and coverage, placement within 5% of the period at SS
-(-37 ps in functional mode in `runs/place_4.rst`, -33.9 ps with the tag
-compare change in `runs/tag_compare.rst`), and a flow that runs from a clean
-checkout through synthesis, scan, placement, clock tree, routing, fill and
-GDS to a whole `signoff` run, once without a stop in each of the third and
-fourth passes.
+the RTL with its testbench, reference model, mutants (the survivor proven
+equal at the ports) and coverage, and in `pass_7` hold, electrical, LVS, DRC
+on the judged windows, routing with no marker, IR drop, skew, the reserved
+tracks, the SLVT share, the outline, scan shift through all 16 chains and the
+timing models' check. The flow runs from a clean checkout through synthesis,
+scan, placement, clock tree, routing, the post-route stage, fill, GDS, the
+hand-off views and a whole `signoff` run without a stop.
 
-What is open: setup timing at sign-off, the router's remaining markers and
-the shorts among them, clock wire off M6 and M7, and the checks listed in
-`signoff/pending`. No full pass has run since the fourth. A fifth pass was
-built in stages on the tag compare change (`runs/pass_5.rst`, `runs/route_6.rst`):
-its detailed route ended with no marker in six passes, on a global route that
-still overflows by 3,405 edges, because the router's extra iterations remove
-the overflow only by detours that take setup at SS from -44.9 to -443.7 ps
-(the flow no longer uses them). On extracted parasitics it has hold +6.6 ps
-at FF, 17 slew misses, and setup -54.4 ps, -43.1 ps after the post-route
-stage's SLVT swap, worst on the AXI `arready` path into the MSHRs. The
-clock-layer report still fails (122 pieces). The post-route stage's
-incremental route of its 201 added cells ended with no marker in four passes
-(64 minutes), so `finish` can read a clean post-route database.
+What is open, each in `signoff/pending` or the design review:
 
-Changes that no full pass has run yet: the one-hot wake-up (d1df133; routed
-in stages with no marker, -40.8 ps on extracted parasitics and -15.3 ps after
-the post-route stage's SLVT swap, against -54.4 and -43.1 ps without it,
-`runs/inval_onehot.rst`), a
-buffer at every output pin (d300a75), the post-route stage's electrical
-repair aiming 5% inside the slew limit (65b8840), and full passes on 12
-threads (3e79f6d). A full pass is estimated at five to six
-hours, most of it in detailed routing, the post-route stage's route when it
-has cells to place, and sign-off.
+- **Setup at SS**, -29.0 ps on 54 endpoints. The worst path runs from the
+  queue's head entry through the head check into the release candidate, all
+  SLVT, with 11 buffers and 22 ps of clock skew against it after pessimism
+  removal (`runs/pass_7.rst`). Four RTL changes after freeze, the SLVT plan
+  and the post-route stage took the miss from -65 ps (`pass_4`) to -29 ps;
+  the next step would act on the skew or the queue's placement, and none has
+  run.
+- **Clock slew at TT**, 75.9 ps on 4 pins of one leaf net that the tree stage
+  clustered across the memory row's edge. Not seen in earlier passes; no fix
+  has run.
+- **Clock wire off M6 and M7**, 165 pieces, most in the lane band where M6 is
+  crowded. Taking the M6 spacing rule off the trunks on a copy of the routed
+  database left 102 (`runs/clock_layers.rst`). A clock-first detailed route
+  was tried on an earlier pass's global route and stopped after one
+  45-minute pass without a result. No full pass has run without the rule.
+- **Global route overflow**, 3,835 edges, design review R4. Detailed routing
+  ends with no marker in spite of it.
 
 ## Sign-off notes
 
 `vdc` is one flat level, so the timing that `signoff` reports is already
 flat and no timing of a hierarchy is added.
 
-The whole `signoff run` on the fourth pass (`runs/pass_4.rst`) passes lock,
-size, structure, design, bench, crossings, equivalence, coverage, gate-level
-simulation of the final netlist, placement, mutants, the comparison with the
-RTL, grid, power, macros, parasitics, corners, DRC, IR drop, exceptions,
-constrained, clocks, sdc and the goals (hit latency 12, 1.0 vertices per lane
-and cycle). Setup at SS misses by 65 ps on 200 endpoints, hold at FF by 10 ps
-on three memory write-data pins, and electrical fails on 18 slew misses. The
-router left 60 markers in one spot over a data memory beside the east tag
-memory, which give 11 failing routing items and 6 LVS shorts. DRC runs on
-101 of the die's 504 windows, as `signoff` draws them.
+The `signoff` command of this machine (version 1.6d) is the sign-off, and
+only SIGNOFF PASS signs the block off. Its whole run on `pass_7`
+(`runs/pass_7.rst`) passes lock, size, structure, design, bench, crossings,
+equivalence, coverage, gate-level simulation of the final netlist, placement,
+mutants, LVS's items, power, grid, the comparison with the RTL, parasitics,
+macros, corners, DRC, IR drop, exceptions, constraints, sdc and the goals
+(hit latency 12, 1.0 vertex a lane and cycle, die 49,224 um2). DRC runs on
+101 of the die's 504 windows, as `signoff` draws them, and LVS traces metal
+to the cells' pins (ASAP7 has no LVS deck), with the memories as their LEF
+pins. Power and IR drop rest on the memories' typical views and on the
+memory power that the specification assumes, so both are estimates.
 
 The project's own checks on the pass all pass: the four-state reset check,
-scan shift through all 16 chains (12,759 flops), clock skew with the views'
-extracted parasitics, the SLVT share and the outline. Of the rule reports,
-the reserved-track report passes and the clock-layer report fails.
+scan shift through all 16 chains (12,777 flops), clock skew with the views'
+extracted parasitics, the SLVT share, the outline and the timing models. Of
+the rule reports, the reserved-track report passes and the clock-layer report
+fails.
 
-The rows of `signoff/pending` that both passes read were written before the
-third pass ran. In the third pass nothing failed under the LVS row, and the
-slew misses had no row, so its verdict is FAIL on those two besides the open
-items (`runs/pass_3.rst`). The file now lists the fourth pass's misses.
+`signoff/pending` held the fourth pass's rows when `pass_7` ran, so its
+verdict is FAIL on three rows under which nothing failed besides the real
+misses. The file now lists exactly the misses of `pass_7` (slack, clocks and
+the clock-layer report); a second `signoff run` on the same build with it is
+recorded in `runs/pass_7.rst` when it has ended.
 
 The outline is fixed at the one computed at RTL freeze (die 279.442 x
 176.151 um, 49,224 um2 against a goal of at most 49,250 um2); the floorplan
@@ -148,7 +149,7 @@ of placement against 48%.
 | `make finish` | clock tree, routing, post-route repair, fill and GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the hand-off views, `signoff run signoff/vdc.toml --record`, the rule reports and the project's own checks, each run even after a failure |
 | `make eco` | repair on extracted parasitics after detailed routing and an incremental route; `make finish` reads its database |
-| `make check-mutant` | the formal checks that the surviving control mutants of the sign-off mutation runs (90 and 109) are equal to the RTL at the ports (outside CI, about 28 minutes) |
+| `make check-mutant` | the formal checks that the control mutants that survived sign-off mutation runs (90, and 109 before 40e4fce) are equal to the RTL at the ports (outside CI, about 24 minutes) |
 | `make model` | the Murphi models of the cache protocol (outside CI) |
 
 Build output goes to `build/`, which may be a link to a cache folder. A stage
@@ -164,14 +165,14 @@ KLayout, Verilator, Icarus Verilog, Rumur (Debian package `rumur`, for
 ## Hand-off views
 
 `make views` writes the set that chip integration takes into `build/vdc/views/`,
-all from the final database, and `doc/integration.rst` describes how four copies
+all from the final database (none is committed), and `doc/integration.rst` describes how four copies
 are placed. The rule reports go in with the verdict they measured.
 
 | view | file | built by |
 |---|---|---|
 | layout | `vdc.gds` | copy of the GDS that `make finish` streams from the final DEF |
 | abstract | `vdc.lef` | `write_abstract_lef` without the reserved-track blockages, then a check that no M7 shape lies on a reserved track |
-| netlist | `vdc.v` | `write_verilog -remove_cells` with every master that has no signal pin (taps and fillers in the fourth pass) |
+| netlist | `vdc.v` | `write_verilog -remove_cells` with every master that has no signal pin (taps and fillers in `pass_7`) |
 | constraints | `vdc_func.sdc`, `vdc_shift.sdc` | `constraints/vdc.sdc` read in each mode on the final database and written with `write_sdc` |
 | parasitics | `vdc_slow.spef`, `vdc_fast.spef` | OpenRCX extraction of the final database, one session a corner |
 | timing models | `vdc_slow.lib`, `vdc_fast.lib` | `write_timing_model`, one session a corner, from `vdc_func.sdc` without `set_driving_cell` (kept as `vdc_slow.model.sdc`, `vdc_fast.model.sdc`) |
@@ -179,9 +180,11 @@ are placed. The rule reports go in with the verdict they measured.
 | rule reports | `reserved_tracks.rpt`, `clock_layers.rpt` | `flow/report_reserved_tracks.tcl` and `flow/report_clock_layers.tcl` on the final database |
 
 `make check-model` (also part of `make checks`, about 3 minutes) compares both
-timing models with the flat netlist at their corner. On the fourth pass it
-fails on the clock-to-output of 7 outputs at the slow corner and 23 at the fast
-one, for the reason given in `doc/integration.rst`.
+timing models with the flat netlist at their corner. On `pass_7` it passes at
+both corners, with a largest difference of 1.1 ps against the 5 ps tolerance
+(it failed on the fourth pass, for the reason given in `doc/integration.rst`).
+`make signoff` builds the whole set (`make views`) after GDS, so no view needs
+a hand step.
 
 ## Layout of the repository
 
