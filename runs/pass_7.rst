@@ -3,10 +3,12 @@ Seventh pass
 
 One ``make signoff`` from a clean clone of commit 40e4fce (the register
 copies of ``register_copies.rst``), on 12 threads, with the build folder
-under ``/var/cache/vdc/release8``. It started at 13:12 and ran without a
-stop, and ``make signoff`` ended at 17:26 (4 h 14 min). The only other work on the machine was a CI dry run on 3 threads
-(until 13:31), ``make check-mutant`` (13:55 to 14:19) and, from the end of
-detailed routing, the clock reroute trial below on 3 threads.
+under ``/var/cache/vdc/release8``. It started at 13:12 and ended at 17:20
+(4 h 8 min) without a stop. The other work on the machine was a CI dry run
+on 3 threads (until 13:31), ``make check-mutant`` (13:55 to 14:27), from the
+end of detailed routing the clock reroute trial of ``clock_layers.rst`` on 3
+threads (15:28 to 16:30), and from 17:14 a second ``signoff run`` on the
+same build (below).
 
 Stages
 ------

@@ -24,7 +24,7 @@ about 50,000 placed instances, with no logic added or removed.
 The design is **not signed off**, and release 1.0 has not been made. The
 figures below come from `pass_7`, the seventh full pass (`runs/pass_7.rst`):
 one uninterrupted `make signoff` from a clean clone of commit 40e4fce, on 12
-threads, in 4 h 14 min. Other runs are named where they are used (see
+threads, in 4 h 8 min. Other runs are named where they are used (see
 `runs/runs.rst`). Commits after 40e4fce change records, documents, the
 pending list and the mutant equivalence models, and no file that the flow
 builds from.
