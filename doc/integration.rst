@@ -10,11 +10,11 @@ copy into ``build/vdc/views/`` from the final database, and the README lists
 them (section Hand-off views).
 
 The block is not signed off. Figures that depend on a run are collected in
-tables marked *fourth pass*. They come from the fourth full pass
-(``runs/pass_4.rst``, commit 84971e9), from its sign-off output, or from the
-hand-off set that ``make views`` wrote from that pass's final database, as each
-table says. They will be replaced after the next full pass. The open items of
-that pass that reach the chip are listed at the end.
+tables marked *seventh pass*. They come from the seventh full pass
+(``runs/pass_7.rst``, one ``make signoff`` from commit 40e4fce), from its
+sign-off output, or from the hand-off set that ``make views`` wrote from that
+pass's final database, as each table says. The open items of that pass that
+reach the chip are listed at the end.
 
 Outline
 -------
@@ -48,7 +48,8 @@ apart, so each interface takes a short stretch of its edge, and the chip must
 fan its wires out from there. Pins are placed in every run, so their positions
 are taken from the LEF of the pass that is delivered. Edges and layers stay.
 
-*Fourth pass*, from the LEF abstract written from its final database:
+*Seventh pass*, from the LEF abstract written from its final database (the
+same edges, layers and positions as in the fourth pass):
 
 =================== ===== ===== ====== ================ ======================
 interface           ports edge  layer  pins             centres along the edge
@@ -94,7 +95,7 @@ die. No wire, via, pin, supply strap, fill or cell shape of the block touches
 one of them. The reserved-track report of the final database
 (``reserved_tracks.rpt``) counts each of these kinds and passes only at zero,
 and the abstract view stops when an M7 shape of the LEF reaches a reserved
-track. Both passed in the fourth pass.
+track. Both passed in the seventh pass, as in the fourth.
 
 The block's own M7 shapes lie on the two tracks between, at x = 0.080 and
 0.144 + 0.192 *n* um. The flow gives them the minimum width of 0.032 um, with
@@ -129,31 +130,31 @@ of the chip's grid add, so the chip's grid may drop at most the difference
 between that limit and the block's own drop, at the M9 pins of each copy and
 at the same workload.
 
-*Fourth pass*, sign-off run (``build/signoff/vdc-make``), static drop at the
+*Seventh pass*, sign-off run (``build/signoff/vdc-make``), static drop at the
 typical corner and 0.7 V:
 
 ==== ============ ============================= ============================
 rail limit        drop inside the block          left for the chip's grid
 ==== ============ ============================= ============================
-VDD  14.0 mV (2%) 8.77 mV (1.25%), at the west  5.2 mV (0.75%)
+VDD  14.0 mV (2%) 8.76 mV (1.25%), at the west  5.2 mV (0.75%)
                   tag memory, (126.3, 163.3) um
-VSS  14.0 mV (2%) 7.99 mV (1.14%), at the west  6.0 mV (0.86%)
+VSS  14.0 mV (2%) 7.98 mV (1.14%), at the west  6.0 mV (0.86%)
                   tag memory, (126.3, 163.0) um
 ==== ============ ============================= ============================
 
-*Fourth pass*, the power that the drop was computed with, from the same run at
+*Seventh pass*, the power that the drop was computed with, from the same run at
 the typical corner on the testbench's workload, with ``clk`` at 943 ps and
 ``hclk`` at 2.5 ns:
 
 ========== =========== ===================================================
 one copy   four copies item
 ========== =========== ===================================================
-43.7 mW    174.8 mW    standard cells
-31.1 mW    124.4 mW    SRAM macros, as their typical Liberty views give it
+44.6 mW    178.3 mW    standard cells
+30.9 mW    123.7 mW    SRAM macros, as their typical Liberty views give it
 54.0 mW    216.0 mW    SRAM macros, as the specification assumes (6 mW a
                        data macro, 3 mW a tag macro)
-128.8 mW   515.2 mW    total
-184 mA     736 mA      current at 0.7 V
+129.5 mW   518.0 mW    total
+185 mA     740 mA      current at 0.7 V
 ========== =========== ===================================================
 
 Clocks
@@ -163,7 +164,7 @@ Clocks
 beside it, both on M5. The two clocks are asynchronous to each other, and every
 path between them is bounded inside the block. In scan shift both run at 10 ns.
 
-*Fourth pass*, insertion from the clock pin to the registers and SRAM clock
+*Seventh pass*, insertion from the clock pin to the registers and SRAM clock
 pins, measured without derates by the project's skew check with the hand-off
 parasitics, and the mean arrival at the registers from the sign-off run:
 
@@ -171,14 +172,14 @@ parasitics, and the mean arrival at the registers from the sign-off run:
 clock  corner insertion, earliest to  skew    mean at the
               latest                          registers
 ====== ====== ======================= ======= ================
-clk    SS     297.2 to 365.3 ps       68.1 ps 330.4 ps
-clk    FF     167.8 to 216.4 ps       48.6 ps 188.8 ps
-hclk   SS     89.5 to 97.1 ps         7.6 ps  89.2 ps
-hclk   FF     47.7 to 53.7 ps         5.9 ps  48.7 ps
+clk    SS     310.3 to 378.5 ps       68.2 ps 337.5 ps
+clk    FF     184.7 to 223.8 ps       39.1 ps 195.6 ps
+hclk   SS     79.2 to 86.3 ps         7.1 ps  78.7 ps
+hclk   FF     43.3 to 49.6 ps         6.3 ps  44.5 ps
 ====== ====== ======================= ======= ================
 
-The registers at the ports lie within 18.8 ps (``clk``, 929 registers) and
-4.3 ps (``hclk``, 83 registers) of that mean at SS.
+The registers at the ports lie within 24.5 ps (``clk``, 930 registers) and
+3.9 ps (``hclk``, 84 registers) of that mean at SS.
 
 The port budgets count from the mean arrival at the block's registers. The
 chip therefore balances each of its registers that exchange data with a copy
@@ -186,7 +187,7 @@ chip therefore balances each of its registers that exchange data with a copy
 copy's clock pin plus the mean insertion, not against the clock pin itself.
 In the chip's clock tree synthesis the ``clk`` and ``hclk`` pins of each copy
 are sinks with the mean insertion as their pin delay. The insertion falls from
-330 ps at SS to 189 ps at FF, and a chip tree of other cells and wires scales
+338 ps at SS to 196 ps at FF, and a chip tree of other cells and wires scales
 differently, so the chip checks setup and hold at both corners. The copies
 exchange no signal with each other and need no balance between them beyond
 what the chip's own logic asks.
@@ -248,23 +249,25 @@ and in functional mode half of the functional period.
 ``scan_en`` is held constant in both timed modes, so neither the constraints
 nor the timing model time it. It drives the scan enable of every scan flop and
 the test enable of the 16 clock gates through a buffer tree. In the fourth pass
-its last pin switches 2.8 ns after the block pin at SS and 2.0 ns at FF,
+its last pin switched 2.8 ns after the block pin at SS and 2.0 ns at FF,
 measured with OpenSTA on the hand-off netlist and parasitics, without derates
-and outside any make target. The tester therefore changes ``scan_en`` at least
+and outside any make target; this was not measured again on the seventh pass. The tester therefore changes ``scan_en`` at least
 one shift period before the next active edge of either clock.
 
-*Fourth pass*, from ``vdc_scan.def`` (12,759 flops):
+*Seventh pass*, from ``vdc_scan.def`` (12,777 flops):
 
-======= ========== ======== ================================
+======= ========== ======== ==========================================
 clock   flops each output   chains
-======= ========== ======== ================================
-clk     845        inverted 0, 2, 4, 5, 6, 8, 9, 10, 13, 14
-clk     846        as sent  1
-clk     844        as sent  3, 7, 11, 12
+======= ========== ======== ==========================================
+clk     846        as sent  0, 2, 3, 4, 5, 6, 7, 8, 10, 11, 12, 13, 14
+clk     847        inverted 1
+clk     845        inverted 9
 hclk    87         inverted 15
-======= ========== ======== ================================
+======= ========== ======== ==========================================
 
-One load of all chains takes 846 shift cycles, 8.46 us at 100 MHz.
+Chain 1 holds the two flops of the reset synchronizer, each behind a scan
+mux, which the DEF lists as cells of the chain. One load of all chains takes
+847 shift cycles, 8.47 us at 100 MHz.
 
 Timing model
 ------------
@@ -330,8 +333,9 @@ The tolerance is 5 ps. It lies below the 8 ps hold uncertainty, the smallest
 margin that the constraints carry, so a model error within it stays smaller
 than any margin the chip's timing of the block relies on.
 
-*Fourth pass*, ``make check-model`` on the hand-off set, worst difference
-(model less netlist slack) of each figure:
+*Seventh pass*, ``make check-model`` on the hand-off set, worst difference
+(model less netlist slack, or model less netlist clock-to-output) of each
+figure:
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +346,7 @@ than any margin the chip's timing of the block relies on.
      - FF
      - worst port
    * - input setup, 433 ports
-     - 0.1 ps
+     - 0.0 ps
      - 0.0 ps
      -
    * - input hold, 433 ports
@@ -350,41 +354,30 @@ than any margin the chip's timing of the block relies on.
      - 0.0 ps
      -
    * - late clock-to-output, 485 ports
-     - 16.3 ps, 7 ports over
-     - 18.8 ps, 23 ports over
-     - ``scan_out[15]``
-   * - late clock-to-output, ``vo_`` alone
-     - 8.5 ps
-     - 9.1 ps
-     - ``vo_data[245]``
+     - 1.1 ps
+     - 0.9 ps
+     - ``vo_data[188]``
    * - output hold, largest overstatement, not judged
-     - 24.1 ps
-     - 10.1 ps
-     - ``scan_out[9]`` at SS, ``axi_arvalid`` at FF
+     - 37.7 ps
+     - 19.6 ps
+     - ``scan_out[4]``
 
-The check therefore fails on the fourth pass, for two reasons that lie in the
-model's format and not in the block.
+The check passes at both corners. In the fourth pass it failed on the
+clock-to-output (16.3 ps at SS on 7 ports, 18.8 ps at FF on 23), because the
+model's clock-to-output table is indexed by the load at the pin but cannot
+hold the resistance of the block's own wire between an output driver and its
+pin; ``scan_out[15]``'s driver then sat about 240 um from its pin. From commit
+d300a75 on, placement puts a buffer at every output pin, and the seventh pass
+is the first full pass with it.
 
-- The model's clock-to-output table is indexed by the load at the pin, but it
-  cannot hold the resistance of the block's own wire between the output driver
-  and the pin. The 4 fF load delays an output through that wire, and the model
-  leaves that delay out. With no load on the outputs the model matched the flat
-  netlist to 0.1 ps on five of the worst outputs at SS in a separate run. The
-  error grows with the chip's load and is largest on ``scan_out[15]``, whose
-  buffer sits at the south edge, about 240 um of wire from its pin on the west
-  edge. From commit d300a75 on, placement puts a buffer at every output pin
-  (within 11.4 um of it in a trial placement), which leaves almost no such wire
-  outside the model's reach. No full pass has run with it yet.
-- ``write_timing_model`` writes the late clock-to-output only, so the chip's
-  hold check on a block output uses the late figure and is optimistic. This
-  figure is shown by the check and not judged.
-
-Until the model carries both, early chip timing with the model adds 20 ps to
-the clock-to-output of every block output for setup and 25 ps to the hold
-requirement of every path from a block output, which cover the worst
-differences above at the 4 fF load. Chip sign-off times the copies flat with
-``vdc.v`` and the SPEF of each corner, which the hand-off set holds for that
-purpose.
+``write_timing_model`` writes the late clock-to-output only, so the chip's
+hold check on a block output uses the late figure and is optimistic by the
+output hold figure above. That figure is shown by the check and not judged.
+Until the model carries an early clock-to-output, early chip timing with the
+model adds 40 ps to the hold requirement of every path from a block output,
+which covers the largest overstatement above at the 4 fF load. Chip sign-off
+times the copies flat with ``vdc.v`` and the SPEF of each corner, which the
+hand-off set holds for that purpose.
 
 Estimates
 ---------
@@ -394,8 +387,7 @@ these figures rest on typical data and are estimates:
 
 - the power of the SRAM macros, and with it the static drop and the total
   power above
-- every path that starts or ends at an SRAM, including the hold miss at the
-  write-data pins listed below
+- every path that starts or ends at an SRAM
 - the clock insertion at the SRAM clock pins, which uses their typical pin
   capacitance
 
@@ -403,18 +395,22 @@ The port arcs of the model start or end at registers and pass through no SRAM,
 but the clock insertion inside them shares the tree that drives the SRAM clock
 pins.
 
-Open items of the fourth pass
------------------------------
+Open items of the seventh pass
+------------------------------
 
-These items of the fourth pass concern the chip. The README lists the whole
+These items of the seventh pass concern the chip. The README lists the whole
 state of sign-off.
 
-- Setup misses by 65 ps at SS in functional mode on 200 internal endpoints.
-  In the sign-off run every path from or to a port passes at every corner.
-- Hold misses by 10 ps at FF on three write-data pins of
-  ``u_bank[0].u_data[0]``.
-- 18 pins exceed the slew limit after routing.
-- The router left 60 markers in one spot over ``u_bank[0].u_data[2]``, which
-  give six LVS shorts.
-- The clock-layer report (``clock_layers.rpt``) fails, with 127 pieces of
-  clock trunk wire off M6 and M7 away from pins.
+- Setup misses by 29.0 ps at SS in functional mode on 54 endpoints. 15 are
+  internal (the reorder queue's head check into its release candidate, worst
+  -29.0 ps, and one MSHR register). 39 are paths from the input ``vo_ready``
+  into the result port register ``u_output.vo_data``, worst -12.4 ps: at SS
+  the block needs ``vo_ready`` 12.4 ps before the end of its 380 ps budget.
+  Every output path and every hold check passes at every corner.
+- The clock slew at TT is 75.9 ps against 60 ps on 4 register clock pins of
+  one leaf net in the lanes' line registers.
+- The clock-layer report (``clock_layers.rpt``) fails, with 165 pieces of
+  clock trunk wire off M6 and M7 away from pins. None of them is on M7 or
+  reaches a reserved track.
+- Global route overflows by 3,835 edges; detailed routing ends with no
+  marker, and routing, DRC on the judged windows and LVS pass.

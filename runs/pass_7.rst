@@ -108,7 +108,14 @@ Sign-off
   pin is over the slew or capacitance limit at any corner (worst slew 298 ps
   at SS against 320).
 - Slack: setup -28.955 ps at SS in functional mode, 54 of 26,817 endpoints,
-  0.322 ns in all; TT +81.6 ps and FF +125.5 ps. Hold passes at every corner
+  0.322 ns in all; TT +81.6 ps and FF +125.5 ps. Of the 54 endpoints (from
+  the run's ``timing/func/SS/sta.tsv``), 14 are the queue's release
+  candidate (head check, worst -29.0 ps), one is an MSHR register, and 39
+  are ``u_output.vo_data`` registers reached from the input port
+  ``vo_ready`` (worst -12.4 ps, ``vo_data[238]``). ``vo_ready`` selects
+  the result register's load enable (``load`` in ``vdc_output``) between
+  two values taken from registers, and that enable reaches every bit of the
+  register. Hold passes at every corner
   and mode, worst +5.85 ps at FF. The shift mode passes.
 - Clocks: clock slew at TT is 75.9 ps against 60 ps on 4 of 12,777 clock
   pins, in both modes, at ``u_crossbar.lane_line[1508]``. The pins are on

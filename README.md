@@ -31,7 +31,7 @@ builds from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | setup -29.0 ps in functional mode at sign-off, 54 of 26,817 endpoints, 0.322 ns in all, worst from the reorder queue's head into its release candidate (-65 ps in `pass_4`); TT +81.6 ps, FF +125.5 ps | `pass_7` |
+| core clock at SS, 0.63 V, 100 C | 943 ps | setup -29.0 ps in functional mode at sign-off, 54 of 26,817 endpoints, 0.322 ns in all (-65 ps in `pass_4`): 15 internal, worst from the reorder queue's head into its release candidate, and 39 from the input `vo_ready` into the result register, worst -12.4 ps; TT +81.6 ps, FF +125.5 ps | `pass_7` |
 | core clock by stage | 943 ps | -20.3 ps after placement, -18.3 ps after the tree, -50.4 ps after global route and its repair, -28.9 ps on extracted parasitics, -29.0 ps after the post-route stage, whose SLVT swap found the worst path SLVT already | `pass_7` |
 | scan shift | 100 MHz | setup +4.66 ns at SS and hold +5.85 ps at FF in `shift` mode | `pass_7` |
 | hold | 0 ps at FF | +5.85 ps at FF, met at every corner and in both modes | `pass_7` |
@@ -91,7 +91,8 @@ What is open, each in `signoff/pending` or the design review:
 - **Setup at SS**, -29.0 ps on 54 endpoints. The worst path runs from the
   queue's head entry through the head check into the release candidate, all
   SLVT, with 11 buffers and 22 ps of clock skew against it after pessimism
-  removal (`runs/pass_7.rst`). Four RTL changes after freeze, the SLVT plan
+  removal (`runs/pass_7.rst`). 39 of the endpoints are the result register,
+  reached from the input `vo_ready` (-12.4 ps), so a port path fails too. Four RTL changes after freeze, the SLVT plan
   and the post-route stage took the miss from -65 ps (`pass_4`) to -29 ps;
   the next step would act on the skew or the queue's placement, and none has
   run.
