@@ -74,8 +74,10 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        iterations did it by detours that took setup at SS from -44.9 to
        -443.7 ps (``runs/route_6.rst``), so the flow routes without them.
        Detailed routing on the fifth pass's route (3,405 edges over) ended
-       with no marker in six passes (``runs/pass_5.rst``). Open while the
-       global route overflows, in the lane band above all.
+       with no marker in six passes (``runs/pass_5.rst``), and on the
+       seventh pass's (3,835 edges over) in eight, with routing, DRC on the
+       judged windows and LVS passing at sign-off (``runs/pass_7.rst``).
+       Open while the global route overflows, in the lane band above all.
    * - R5
      - With every AHB-Lite input registered, HREADYOUT in the first data-phase
        cycle cannot depend on the transfer, so a read returns wrong data or an
@@ -153,7 +155,12 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        fourth, which detailed routing moves off guides that lie on M6 and M7,
        mostly in the crowded lane band (``runs/clock_layers.rst``). The
        fifth pass's route has 122 such pieces, 18 of the 20 listed in the
-       lane band (``runs/pass_5.rst``). Open.
+       lane band (``runs/pass_5.rst``). The seventh pass
+       (``runs/pass_7.rst``): no block shape on the tracks, IR drop 1.25%
+       (VDD) and 1.14% (VSS), and 165 trunk pieces off M6 and M7, 113 of
+       them in the lane band; laying the trunks again without the M6
+       spacing rule on a copy of its route left 102
+       (``runs/clock_layers.rst``). Open.
    * - R13
      - ``hresetn`` rises and the master starts a transfer in the next cycle,
        as AHB-Lite allows. Behind a two-flop reset synchronizer the slave is
