@@ -834,8 +834,10 @@ the SLVT cell of the same footprint, in up to ten rounds, and the step stops
 when SLVT reaches 30% of the cells. The cells of one footprint have the same
 pin shapes at every threshold voltage, so no wire changes. On the fourth
 pass's routed database the rule moved 492 cells and took SLVT from 6.67% to
-7.19% of cells (``runs/eco_2.rst``). A path that still fails when all of its
-logic is SLVT needs a change to the RTL, the placement or the clock tree.
+7.19% of cells (``runs/eco_2.rst``). In the seventh pass it moved 203 cells,
+and the final database has 5.87% SLVT cells (``runs/pass_7.rst``). A path that
+still fails when all of its logic is SLVT needs a change to the RTL, the
+placement or the clock tree.
 
 Budgets and margins
 -------------------
@@ -854,9 +856,9 @@ core area              47,357 um2            48% utilization, fixed
 data channel width     about 24 um           at least 15 um
 hold cells in a        about 100 um2         5% of the channel
 data channel
-synthesized cells      86,005 (fourth pass)  90,000 planned, at most
-                                             135,000
+synthesized cells      86,446 (seventh       90,000 planned, at most
+                       pass)                 135,000
 die area               49,224 um2            at most 49,250 um2
 static IR drop         8.8 mV VDD, 8.0 mV    14 mV per rail
-                       VSS (fourth pass)
+                       VSS (seventh pass)
 ====================== ===================== ==============================
