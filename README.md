@@ -156,6 +156,11 @@ of placement against 48%.
 Build output goes to `build/`, which may be a link to a cache folder. A stage
 reruns when the content of its inputs changes.
 
+`.ci/run` installs what it needs and runs `make -j2 ci` with 8 threads. A dry
+run of `make -j2 ci` on a fresh clone of 40e4fce, with an empty HOME and 3
+threads, beside `pass_7` on 12, passed in 18 minutes; `.ci/run` itself was
+last dry-run on 15a0c61 (30 minutes beside another full pass).
+
 Tools needed: the machine's `signoff` command (the sign-off, configured in
 `signoff/vdc.toml` with the specification's limits in
 `signoff/vdc.limits.toml`), Yosys with `read_slang`, OpenROAD and OpenSTA,
