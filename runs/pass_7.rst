@@ -91,6 +91,28 @@ new logic family. At global route the worst path was another: from
 ``u_mshr.loaded`` into ``u_tag_pipe.queue_set`` (-50.4 ps), which detailed
 routing and the stage repaired.
 
+The ``vo_ready`` family, read after the pass with OpenSTA on the final
+database, the hand-off SPEF and ``vdc_func.sdc`` (no derates, so -16.2 ps
+here against sign-off's -12.4 ps)::
+
+   Startpoint: vo_ready (input port clocked by clk)
+   Endpoint: u_output.vo_data[238]$_DFFE_PP_
+   366.29  366.29   clock network delay (propagated)
+   380.00  746.29 ^ input external delay
+    22.60  775.66 ^ input28153/Y (BUFx2_ASAP7_75t_SL)
+   ...     (two NOR2, then eight buffers and an inverter: 389 ps)
+    53.45 1218.87 v _120308_/Y (AO32x1_ASAP7_75t_SL)
+   308.13 1251.13   clock network delay (propagated)
+          -16.18   slack (VIOLATED)
+
+The load enable that ``vo_ready`` selects fans out through a tree of eight
+buffers and an inverter to the result register, 389 ps in all, and the
+capturing register's clock arrives 58 ps before that of the register the
+input budget counts from. It is fan-out and clock arrival, not logic depth.
+The fourth pass had passed this family; the output buffers added since
+(d300a75) sit between these registers and their pins, which may have moved
+the registers further from ``vo_ready``'s pin, but that was not checked.
+
 Sign-off
 --------
 
