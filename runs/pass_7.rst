@@ -154,7 +154,17 @@ Sign-off
 - Goals: hit latency 12 cycles, 1.0 vertex a lane and cycle; die 49,224 um2.
 
 ``signoff/pending`` now holds exactly the misses above: slack, clocks and
-the clock-layer report.
+the clock-layer report. With it (commit 6053353, a clone in
+``/work/open8`` on the same build folder), a second ``signoff run
+signoff/vdc.toml --out build/signoff/vdc-open``, started at 17:14 and
+ended at 18:10, gave::
+
+   SIGNOFF OPEN vdc (not signed off): 27 passed; open: slack, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures (slack -28.955 ps, clock slew 75.9 ps), routing,
+LVS and electrical passing, and record 24 of 24 figures equal to
+``runs/signoff.csv`` as the first run wrote it.
 
 Rule reports and own checks
 ---------------------------
