@@ -54,7 +54,7 @@ builds from.
 | gate-level simulation, equivalence | signoff bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | `pass_7` |
 | DRC, LVS | SIGNOFF PASS | DRC: 0 violations on the 101 of 504 windows that the deck runs; LVS: every item passes | `pass_7` |
 | timing models | within 5 ps of the block (the integration notes' tolerance) | `make check-model` PASS at SS and FF, largest difference 1.1 ps (16.3 and 18.8 ps in `pass_4`) | `pass_7` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack is open; clocks fails on the clock slew; routing, LVS and electrical fail only because `signoff/pending` still held the fourth pass's rows, under which nothing failed. The pending list now holds exactly this pass's misses | `pass_7` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: 23 checks pass; slack is open; clocks fails on the clock slew; routing, LVS and electrical fail only because `signoff/pending` still held the fourth pass's rows, under which nothing failed. With the pending list set to this pass's misses, a second `signoff run` on the same build gives SIGNOFF OPEN: 27 pass, slack and clocks open | `pass_7` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen. Later RTL changes need a
 reason from a report, a review or a failing test. Five have been made. Commit
@@ -133,8 +133,9 @@ fails.
 `signoff/pending` held the fourth pass's rows when `pass_7` ran, so its
 verdict is FAIL on three rows under which nothing failed besides the real
 misses. The file now lists exactly the misses of `pass_7` (slack, clocks and
-the clock-layer report); a second `signoff run` on the same build with it is
-recorded in `runs/pass_7.rst` when it has ended.
+the clock-layer report), and a second `signoff run` on the same build with it
+gives SIGNOFF OPEN, with 27 checks passing and slack and clocks open
+(`runs/pass_7.rst`).
 
 The outline is fixed at the one computed at RTL freeze (die 279.442 x
 176.151 um, 49,224 um2 against a goal of at most 49,250 um2); the floorplan
