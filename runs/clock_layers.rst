@@ -56,7 +56,8 @@ Seventh pass and a reroute without the trunk rule
 The seventh pass (``pass_7.rst``) ends with 165 trunk pieces off M6 and M7
 away from pins, on 80 of its 338 trunk nets, the same count on the routed
 database (``5_route.odb``) and on the final one. A copy of the report that
-lists every piece (the committed report lists the first 20) gave:
+lists every piece (the report lists its first 20), made and summed by
+``flow/trials/clock_layers_all.sh``, gave:
 
 =================================== ======================= ===================
 grouping                            routed as in the flow   trunks laid again
@@ -78,8 +79,8 @@ trunk wire on M2 to M5              1,040.9 um              773.8 um
 The short M5 pieces are the landings of via stacks where the route leaves M6
 for M4 away from a pin, and the M4 and M3 pieces are the runs between them.
 
-The trial (``/work/exp/clock_reroute.tcl``, outside the repository, on a copy
-of the pass's ``5_route.odb``, 3 threads) took the M6 double-spacing rule
+The trial (``flow/trials/clock_reroute.tcl``, not part of the flow, with
+``VDC_KEEP_NDR=0``, on a copy of the pass's ``5_route.odb``, 3 threads) took the M6 double-spacing rule
 ``clock_trunk`` off every trunk net, destroyed the trunk nets' wires and ran
 the detailed router again with the other nets in place: 53 minutes, 429
 markers after the first pass and none after the last. It removed 63 of the
