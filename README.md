@@ -157,10 +157,12 @@ of placement against 48%.
 Build output goes to `build/`, which may be a link to a cache folder. A stage
 reruns when the content of its inputs changes.
 
-`.ci/run` installs what it needs and runs `make -j2 ci` with 8 threads. A dry
-run of `make -j2 ci` on a fresh clone of 40e4fce, with an empty HOME and 3
-threads, beside `pass_7` on 12, passed in 18 minutes; `.ci/run` itself was
-last dry-run on 15a0c61 (30 minutes beside another full pass).
+`.ci/run` installs what it needs and runs `make -j2 ci` with 8 threads. Run
+on a fresh clone of b2c17f4 with an empty HOME and nothing else on the
+machine, it passed in 24 minutes, over the 20 minutes that CI aims at (lock
+is N/A in a clone with no lock folder beside it). A dry run of `make -j2 ci`
+on a fresh clone of 40e4fce with 3 threads, beside `pass_7` on 12, passed in
+18 minutes.
 
 Tools needed: the machine's `signoff` command (the sign-off, configured in
 `signoff/vdc.toml` with the specification's limits in
