@@ -92,6 +92,90 @@ proc is_leaf_net {net} {
   return 0
 }
 
+# wide leaves
+# The tree builder ends a gated tree's last level on whatever sinks fall in its box, and in the
+# seventh pass one buffer of lane 2's quarter 3 line clock drove 10 registers spread 42 x 41 um
+# across the memory row's edge: clock slew 75.9 ps at typical against the specification's
+# 60 ps. A leaf whose sinks and driver span more than leaf_span_limit (half-perimeter) and
+# that drives registers only is cut: its sinks are halved at the median of the longer side
+# until each group spans at most leaf_group_limit, and each group gets a leaf buffer of its
+# own at its centroid, so that the long wire ends at a buffer and not at a register. That
+# pass had 9 such leaves of 1,612, the widest 82.7 um; no leaf of 50 um or less had a clock
+# slew miss.
+set leaf_span_limit 50.0
+set leaf_group_limit 25.0
+set leaf_split_buffer BUFx8_ASAP7_75t_L
+proc point_span {points} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+proc leaf_groups {sinks limit} {
+  if {[llength $sinks] < 2 || [point_span $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [leaf_groups [lrange $sinks 0 [expr {$half - 1}]] $limit] \
+    [leaf_groups [lrange $sinks $half end] $limit]]
+}
+set split_leaves 0
+set split_buffers 0
+foreach port {clk hclk} {
+  foreach {net gated} [clock_tree_nets $port] {
+    if {![is_leaf_net $net]} continue
+    set points {}
+    set sinks {}
+    set tree_load 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|INV|ICG)x} [$master getName]]} {
+        set tree_load 1
+      }
+      lappend sinks [list $iterm $x $y]
+    }
+    # leaves that also drive tree cells or memories are left as the tree builder made them
+    if {$tree_load || [point_span $points] <= $leaf_span_limit} continue
+    set before [point_span $points]
+    set groups [leaf_groups $sinks $leaf_group_limit]
+    foreach group $groups {
+      set pins {}
+      set cx 0.0
+      set cy 0.0
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set cx [expr {$cx + [lindex $sink 1]}]
+        set cy [expr {$cy + [lindex $sink 2]}]
+      }
+      insert_buffer -buffer_cell $leaf_split_buffer -load_pins $pins \
+        -location [list [expr {$cx / [llength $group] / $dbu}] [expr {$cy / [llength $group] / $dbu}]] \
+        -buffer_name clkbuf_split_$split_buffers -net_name clknet_split_$split_buffers
+      incr split_buffers
+    }
+    puts [format "leaf %s: %.1f um, %d sinks in %d groups" [$net getName] $before [llength $sinks] [llength $groups]]
+    incr split_leaves
+  }
+}
+puts "wide leaves cut: $split_leaves, with $split_buffers leaf buffers"
+
 # memories onto the register tree
 # each memory gets a leaf buffer of its own beside its pin, driven from the net above the
 # nearest ungated leaf buffer, so that it is clocked with the flops of that branch.
@@ -133,10 +217,12 @@ foreach {iterm clock_net} $memory_pins {
 }
 global_connect
 
-# trunk rule
-# trunks get double spacing on M6 only, since M7 keeps minimum-width wires on its free tracks
-create_ndr -name clock_trunk -width *1 -spacing {M6 *2}
-set ndr [$block findNonDefaultRule clock_trunk]
+# trunk nets
+# Trunks carry no double-spacing rule. Up to the seventh pass they had one on M6, and on that
+# pass's routed database the trunks laid again without it left 102 pieces off M6 and M7 where
+# the flow's route left 165 (runs/clock_layers.rst): the rule's spacing drove the router off
+# M6 where that layer is crowded. The specification's section Clock tree allows the rule and
+# does not require it.
 set trunks 0
 set leaves 0
 foreach port {clk hclk} {
@@ -145,7 +231,6 @@ foreach port {clk hclk} {
     if {[is_leaf_net $net]} {
       incr leaves
     } else {
-      $net setNonDefaultRule $ndr
       incr trunks
     }
   }
