@@ -630,6 +630,14 @@ The reorder queue lies along the south edge in the west half and in a band
 under the west end of the row, and the register file and the AHB slave lie
 along the south edge in the middle, near ``hclk``.
 
+The result register is the one exception to free placement. The registers of
+the ``vo_`` ports, each with the select that drives its data input, are moved
+after global placement into a box 30 um along the east edge at the ``vo_``
+pins, under the memory row's halo, so that the load enable that ``vo_ready``
+selects reaches about 390 registers in one small area; nets of more than 128
+loads get a buffer tree before the electrical repair, whose own buffering
+makes chains (``runs/place_5.rst``).
+
 Regions per lane have not been tried. The one fence that was tried, which held
 the cache control units together under the tag channel, split the lanes to both
 sides of it and cost about 420 ps of placed setup slack
@@ -707,7 +715,13 @@ The ``clk`` tree is built from the south-edge pin with trunks on M6 and M7,
 with the SRAM clock pins on the register tree. The skew target is 80 ps,
 measured by the project's own script over all registers and SRAM clock pins.
 The trunks' non-default rule may widen or space wires on M6 only, since M7
-has no room for either.
+has no room for either. The flow uses no such rule from the eighth pass on:
+on the seventh pass's routed database, the M6 double spacing was one cause of
+trunk wire off M6 and M7 (``runs/clock_layers.rst``). A leaf that drives
+registers only and spans more than 50 um with its driver is cut into groups
+of at most 25 um, each with a leaf buffer, so that no register hangs at the
+end of a long leaf wire (the seventh pass's clock slew miss at TT was on a
+leaf of 82.7 um).
 
 Clock gates are integrated clock gates (ICGx2) behind the wrapper
 ``vdc_clock_gate``, with their test enable on ``scan_en``. There are
