@@ -94,17 +94,26 @@ The wide-leaf step in ``flow/cts.tcl`` cuts every leaf that drives registers
 only and spans more than 50 um with its driver (half-perimeter): its sinks are
 halved at the median of the longer side until each group spans at most 25 um,
 and each group gets a BUFx8 at its centroid. On the placement with the result
-register at its pins (no fan-out trees) it cut 8 leaves with 25 buffers,
+register at its pins (no fan-out trees) it cut 8 leaves with 25 buffers (10
+leaves with 32 buffers with the trees),
 among them ``clknet_4_5_0_u_crossbar.g_lane[2].g_quarter[3].line_clk``
 (82.3 um, 10 sinks, 7 groups), the leaf of the seventh pass's slew miss. The
 same run had no M6 spacing rule on the trunks.
 
-========================== =========== =========== =========== ==============
-tree stage                 WNS (ps)    TNS (ns)    hold FF     hold buffers
-========================== =========== =========== =========== ==============
-seventh pass               -18.3       -0.63       +0.9        6,380
-trial                      -16.6       -0.45       +9.2        6,106
-========================== =========== =========== =========== ==============
+============================== =========== =========== =========== ==============
+tree stage                     WNS (ps)    TNS (ns)    hold FF     hold buffers
+============================== =========== =========== =========== ==============
+seventh pass                   -18.3       -0.63       +0.9        6,380
+result register at its pins    -16.6       -0.45       +9.2        6,106
+the same with fan-out trees    -19.9       -0.41       +11.2       6,006
+over 128 loads (adopted)
+============================== =========== =========== =========== ==============
+
+With the fan-out trees, the tree stage's setup repair started from -345.7 ps
+on the clock gates' enables: the synchronized reset reaches the lanes' clock
+gates (held open in reset) through one of the new trees, and those gates'
+clocks arrive about 250 ps before the registers'. The repair took it to
+-19.9 ps (``u_core_reset.rst_n_out`` into lane 1's clock gate).
 
 The clock slew at TT is a sign-off figure and was not measured in the
 trials; the flow has no typical corner. It is judged in the eighth pass.

@@ -91,4 +91,16 @@ pass_7    40e4fce  detailed route  n/a  n/a    n/a  3,835    0   n/a    eight pa
 pass_7    40e4fce  post-route rep. -29  n/a    +5.8 n/a      n/a n/a    extracted: -28.9 -> -29.0 ps, hold -10.5 -> +5.8, slew 3 -> 0, 9 cells, 17 nets, route 0 markers
 pass_7    40e4fce  sign-off        -29  -0.32  +5.9 3,835    0   25,093 SIGNOFF FAIL on stale pending rows, clock slew at TT on 4 pins, model check PASS, pass_7.rst
 reroute   40e4fce* detailed route  n/a  n/a    n/a  n/a      0   n/a    pass_7's trunks laid again without the M6 rule: clock layers 165 -> 102, clock_layers.rst
+boxonly   028c355* placement       -21  -1.6   n/a  n/a      n/a n/a    pass_7's global placement, result register at its pins, vo_ready family -15.6, place_5.rst
+hfn24     028c355* placement       -55  -6.1   n/a  n/a      n/a n/a    same with fan-out trees over 24 loads (3,561 buffers), rejected, place_5.rst
+hfn128    028c355* placement       -18  -1.3   n/a  n/a      n/a n/a    fan-out trees over 128 loads (1,702 buffers), vo_ready family +83.0, adopted, place_5.rst
+boxonly   028c355* tree, hold      -17  -0.45  +9.2 n/a      n/a n/a    wide-leaf cut (8 leaves) and no trunk rule, place_5.rst
+boxonly   028c355* global route    -37  -1.0   +4.6 3,633    n/a n/a    3,478 before repair, detailed route stopped at its second pass, place_5.rst
+hfn128    028c355* tree, hold      -20  -0.41  +11  n/a      n/a n/a    10 leaves cut, 6,006 hold buffers, place_5.rst
+pass_8    028c355  placement       -18  -1.3   n/a  n/a      n/a n/a    eighth full pass, 12 threads, 87,171 cells, same as hfn128, pass_8.rst
+pass_8    028c355  tree, hold      -20  -0.41  +11  n/a      n/a n/a    1,897 tree buffers, 32 leaf-cut buffers, pass_8.rst
+pass_8    028c355  global route    -54  -0.22  +9.7 4,041    n/a n/a    after repair, 3,823 before it, 180 hold buffers, pass_8.rst
+pass_8    028c355  detailed route  n/a  n/a    n/a  4,041    0   n/a    eight passes in 53 min on 12 threads, clock layers 70 pieces, pass_8.rst
+pass_8    028c355  post-route rep. -5.5 n/a    +5.7 n/a      n/a n/a    extracted: -37.1 -> -5.5 ps, hold -5.0 -> +5.7, slew 4 -> 0, 18 cells, 32 nets, route 0 markers
+pass_8    028c355  sign-off        -5.5 -0.01  +5.2 4,041    0   25,129 SIGNOFF FAIL on one stale pending row, setup 3 endpoints, TT clock slew 44.6, own skew 85.0 FAIL, pass_8.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================

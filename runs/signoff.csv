@@ -7,17 +7,17 @@ vdc,bench_hit_latency_cycles,12
 vdc,bench_hit_start_ns,1253
 vdc,bench_hit_vertices,3600
 vdc,bench_lanes,3
-vdc,cell_area_um2,13134.6
+vdc,cell_area_um2,13171.2
 vdc,core_area_um2,47356.8
 vdc,die_area_um2,49224
 vdc,excepted_endpoints,2520
 vdc,exceptions,8
 vdc,hit_vertices_per_lane_cycle,1
-vdc,hold_slack_ns,0.00585
+vdc,hold_slack_ns,0.003052
 vdc,max_delays_ns,10.943
 vdc,period_ns,0.943
-vdc,power_mw,129.502
-vdc,setup_slack_ns,-0.028955
+vdc,power_mw,130.084
+vdc,setup_slack_ns,-0.005543
 vdc,synth_cells,86436
 vdc,timed_endpoints,54609
-vdc,wire_length_um,815738
+vdc,wire_length_um,884177

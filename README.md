@@ -12,49 +12,51 @@ returns misses out of order. The block is built flat on ASAP7 at 943 ps
 (1.06 GHz, SS corner) from SystemVerilog RTL to GDS with the project's own
 Yosys and OpenROAD scripts.
 
-![layout of the seventh full pass, final database, registers coloured by unit as the legend gives, other cells grey](runs/pass_7.png)
+![layout of the eighth full pass, final database, registers coloured by unit as the legend gives, other cells grey](runs/pass_8.png)
 
-`LANES` is 3. The seventh full pass synthesizes to 86,446 standard cells and
-places 86,413. The planned size is 90,000 cells at three lanes, taken from the
+`LANES` is 3. The eighth full pass synthesizes to 86,446 standard cells and
+places 87,171 (96,160 standard cells in sign-off's count of the final
+database). The planned size is 90,000 cells at three lanes, taken from the
 first synthesis (`runs/synthesis.rst`); it corrected an early estimate of
 about 50,000 placed instances, with no logic added or removed.
 
 ## Targets and results
 
 The design is **not signed off**, and release 1.0 has not been made. The
-figures below come from `pass_7`, the seventh full pass (`runs/pass_7.rst`):
-one uninterrupted `make signoff` from a clean clone of commit 40e4fce, on 12
-threads, in 4 h 8 min. Other runs are named where they are used (see
-`runs/runs.rst`). Commits after 40e4fce change records, documents, the
-pending list and the mutant equivalence models, and no file that the flow
+figures below come from `pass_8`, the eighth full pass (`runs/pass_8.rst`):
+one uninterrupted `make signoff` from a clean clone of commit 028c355, on 12
+threads, in 4 h 7 min. Other runs are named where they are used (see
+`runs/runs.rst`). Commits after 028c355 change records, documents, the
+pending list and trial scripts outside the flow, and no file that the flow
 builds from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | setup -29.0 ps in functional mode at sign-off, 54 of 26,817 endpoints, 0.322 ns in all (-65 ps in `pass_4`): 15 internal, worst from the reorder queue's head into its release candidate, and 39 from the input `vo_ready` into the result register, worst -12.4 ps; TT +81.6 ps, FF +125.5 ps | `pass_7` |
-| core clock by stage | 943 ps | -20.3 ps after placement, -18.3 ps after the tree, -50.4 ps after global route and its repair, -28.9 ps on extracted parasitics, -29.0 ps after the post-route stage, whose SLVT swap found the worst path SLVT already | `pass_7` |
-| scan shift | 100 MHz | setup +4.66 ns at SS and hold +5.85 ps at FF in `shift` mode | `pass_7` |
-| hold | 0 ps at FF | +5.85 ps at FF, met at every corner and in both modes | `pass_7` |
-| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | `pass_7` |
-| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.14% at the start of placement (die 279.442 x 176.151 um, 49,224 um2; core 275.346 x 171.990 um) | `pass_7` |
-| size | 90,000 cells planned, at most 135,000 | 86,436 in sign-off's count of the synthesized netlist, 86,413 placed | `pass_7` |
-| signal layers, supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 | `pass_7` |
-| global route overflow | none | 3,835 edges (3,638 before repair). The router's extra iterations reach 0 only by detours that took setup at SS from -44.9 to -443.7 ps in an earlier trial (`runs/route_6.rst`), so the flow does not use them; design review R4 stays open | `pass_7` |
-| detailed route | clean | 0 markers after eight passes (1 h 6 min), and 0 after the post-route stage's incremental route; routing 0 violations, 0 shorts, 0 opens | `pass_7` |
-| reserved M7 tracks | no block shape | report PASS: no block shape on the 1,456 reserved tracks of the final database | `pass_7` |
-| clock wire above leaf buffers | M6 and M7 only | report FAIL: 165 trunk pieces of 338 trunk nets off M6 and M7 away from pins, 113 of them in the lane band (127 in `pass_4`); 102 when the trunks were laid again without the M6 spacing rule on a copy (`runs/clock_layers.rst`) | `pass_7`, `reroute` |
-| core clock skew | 80 ps | 68.2 ps at SS and 39.1 ps at FF over 12,700 sinks with extracted parasitics, own check PASS; sign-off's port skew 24.5 ps at SS (at most 47.2 ps) | `pass_7` |
-| clock slew | 60 ps at TT | FAIL: 75.9 ps on 4 of 12,777 clock pins, one leaf net of lane 2's line clock that spans the memory row's edge | `pass_7` |
-| slew, capacitance | Liberty limits | 0 pins over at any corner in either mode (worst slew 298 ps at SS against 320) | `pass_7` |
-| SLVT share | at most 32% | 5.87% (5,630 of 95,834 cells) | `pass_7` |
-| static IR drop | at most 2% per rail | VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag memory | `pass_7` |
-| hit latency | at most 14 cycles | 12 | bench `workload`, `pass_7` |
-| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload`, `pass_7` |
-| testbench, mutants, coverage | signoff bars | bench 16 of 16 items; mutants 30 of 30, control 19 of 20, lines 898 of 898, branches 384 of 385. The surviving control mutant 90 is proven equal at the ports from reset by `make check-mutant` (run on 40e4fce with the models' update of 2087ecb), under the assumptions in `runs/mutant_equivalence.rst` | `pass_7` |
-| gate-level simulation, equivalence | signoff bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | `pass_7` |
-| DRC, LVS | SIGNOFF PASS | DRC: 0 violations on the 101 of 504 windows that the deck runs; LVS: every item passes | `pass_7` |
-| timing models | within 5 ps of the block (the integration notes' tolerance) | `make check-model` PASS at SS and FF, largest difference 1.1 ps (16.3 and 18.8 ps in `pass_4`) | `pass_7` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: 23 checks pass; slack is open; clocks fails on the clock slew; routing, LVS and electrical fail only because `signoff/pending` still held the fourth pass's rows, under which nothing failed. With the pending list set to this pass's misses, a second `signoff run` on the same build gives SIGNOFF OPEN: 27 pass, slack and clocks open | `pass_7` |
+| core clock at SS, 0.63 V, 100 C | 943 ps | setup -5.5 ps in functional mode at sign-off, 3 of 26,817 endpoints, 0.011 ns in all (-29.0 ps on 54 in `pass_7`): the queue's head check into its release candidate (two endpoints) and one MSHR register. The `vo_ready` family, 39 of `pass_7`'s misses, passes. TT +117.7 ps, FF +162.3 ps | `pass_8` |
+| core clock by stage | 943 ps | -18.4 ps after placement, -19.9 ps after the tree, -53.9 ps after global route and its repair, -37.1 ps on extracted parasitics, -5.5 ps after the post-route stage | `pass_8` |
+| scan shift | 100 MHz | setup +4.65 ns at SS and hold +3.05 ps at SS in `shift` mode | `pass_8` |
+| hold | 0 ps at FF | +5.15 ps at FF; worst at any corner +3.05 ps (SS), met in both modes | `pass_8` |
+| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | `pass_8` |
+| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.14% at the start of placement (die 279.442 x 176.151 um, 49,224 um2; core 275.346 x 171.990 um) | `pass_8` |
+| size | 90,000 cells planned, at most 135,000 | 86,436 in sign-off's count of the synthesized netlist, 87,171 placed | `pass_8` |
+| signal layers, supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 | `pass_8` |
+| global route overflow | none | 4,041 edges (3,823 before repair; 3,835 in `pass_7`). The fan-out trees' buffers cost about 400 edges (`runs/place_5.rst`). The router's extra iterations reach 0 only by detours that took setup at SS from -44.9 to -443.7 ps in an earlier trial (`runs/route_6.rst`), so the flow does not use them; design review R4 stays open | `pass_8` |
+| detailed route | clean | 0 markers after eight passes (53 min), and 0 after the post-route stage's incremental route; routing 0 violations, 0 shorts, 0 opens of 97,754 signal nets | `pass_8` |
+| reserved M7 tracks | no block shape | report PASS on the final database | `pass_8` |
+| clock wire above leaf buffers | M6 and M7 only | report FAIL: 70 trunk pieces of 348 trunk nets off M6 and M7 away from pins, 56 of them in the lane band (165 in `pass_7`, with the M6 spacing rule that the flow no longer uses) | `pass_8` |
+| core clock skew | 80 ps | own check FAIL: 85.0 ps at SS over 12,700 sinks (50.6 ps at FF passes), the latest sinks behind the buffers of the wide-leaf cut (68.2 ps in `pass_7`); sign-off's port skew 22.6 ps at SS (at most 47.2 ps) | `pass_8` |
+| clock slew | 60 ps at TT | 44.6 ps, 0 of 12,777 clock pins over (75.9 ps in `pass_7`) | `pass_8` |
+| slew, capacitance | Liberty limits | 0 pins over at any corner in either mode (worst slew 304 ps at SS against 320) | `pass_8` |
+| SLVT share | at most 32% | 5.92% (5,696 of 96,160 cells) | `pass_8` |
+| static IR drop | at most 2% per rail | VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag memory | `pass_8` |
+| hit latency | at most 14 cycles | 12 | bench `workload`, `pass_8` |
+| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload`, `pass_8` |
+| testbench, mutants, coverage | signoff bars | bench 16 of 16 items; mutants 100%, control 95% (19 of 20), lines 100%, branches 99.7%. The surviving control mutant 90 is proven equal at the ports from reset by `make check-mutant` (run on 40e4fce with the models' update of 2087ecb, not run again; the RTL has not changed since), under the assumptions in `runs/mutant_equivalence.rst` | `pass_8` |
+| gate-level simulation, equivalence | signoff bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | `pass_8` |
+| DRC, LVS | SIGNOFF PASS | DRC: 0 violations on the 101 of 504 windows that the deck runs; LVS: 7 of 7 items pass | `pass_8` |
+| timing models | within 5 ps of the block (the integration notes' tolerance) | `make check-model` PASS at SS and FF, largest judged difference 1.5 ps | `pass_8` |
+| power | estimate | 130.1 mW at TT on the testbench's workload, 84.9 mW of it in the memories | `pass_8` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: 26 checks pass; slack is open (setup above); clocks fails only because `signoff/pending` still held `pass_7`'s clock-slew row, under which nothing failed. The pending list now holds exactly this pass's misses; a second `signoff run` with it was not made | `pass_8` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen. Later RTL changes need a
 reason from a report, a review or a failing test. Five have been made. Commit
@@ -79,32 +81,36 @@ at freeze is recorded in `runs/pass_1.rst`.
 What is closed: the specification, interface and review documents (R1 to
 R17, each with its test or run), the cache protocol models (`make model`),
 the RTL with its testbench, reference model, mutants (the survivor proven
-equal at the ports) and coverage, and in `pass_7` hold, electrical, LVS, DRC
-on the judged windows, routing with no marker, IR drop, skew, the reserved
-tracks, the SLVT share, the outline, scan shift through all 16 chains and the
-timing models' check. The flow runs from a clean checkout through synthesis,
-scan, placement, clock tree, routing, the post-route stage, fill, GDS, the
-hand-off views and a whole `signoff` run without a stop.
+equal at the ports) and coverage, and in `pass_8` hold, electrical, clocks
+(slew and port skew), LVS, DRC on the judged windows, routing with no
+marker, IR drop, the reserved tracks, the SLVT share, the outline, scan
+shift through all 16 chains and the timing models' check. The flow runs from
+a clean checkout through synthesis, scan, placement, clock tree, routing,
+the post-route stage, fill, GDS, the hand-off views and a whole `signoff` run
+without a stop.
 
 What is open, each in `signoff/pending` or the design review:
 
-- **Setup at SS**, -29.0 ps on 54 endpoints. The worst path runs from the
-  queue's head entry through the head check into the release candidate, all
-  SLVT, with 11 buffers and 22 ps of clock skew against it after pessimism
-  removal (`runs/pass_7.rst`). 39 of the endpoints are the result register,
-  reached from the input `vo_ready` (-12.4 ps), so a port path fails too. Four RTL changes after freeze, the SLVT plan
-  and the post-route stage took the miss from -65 ps (`pass_4`) to -29 ps;
-  the next step would act on the skew or the queue's placement, and none has
-  run.
-- **Clock slew at TT**, 75.9 ps on 4 pins of one leaf net that the tree stage
-  clustered across the memory row's edge. Not seen in earlier passes; no fix
-  has run.
-- **Clock wire off M6 and M7**, 165 pieces, most in the lane band where M6 is
-  crowded. Taking the M6 spacing rule off the trunks on a copy of the routed
-  database left 102 (`runs/clock_layers.rst`). A clock-first detailed route
-  was tried on an earlier pass's global route and stopped after one
-  45-minute pass without a result. No full pass has run without the rule.
-- **Global route overflow**, 3,835 edges, design review R4. Detailed routing
+- **Setup at SS**, -5.5 ps on 3 endpoints (`runs/pass_8.rst`): two from
+  `u_queue.head[18]` through the queue's head check into the release
+  candidate, and one MSHR register. Four RTL changes after freeze, the SLVT
+  plan, the post-route stage and, in `pass_8`, the result register at its
+  pins with fan-out trees on nets of more than 128 loads took the miss from
+  -65 ps (`pass_4`) to -29 ps (`pass_7`) to -5.5 ps. A later capture clock
+  for the three registers (their hold and launched paths leave 18 to 724 ps)
+  was tried on a copy of the repaired database but could not be judged
+  without routing and extracting the changed nets again
+  (`runs/pass_8.rst`).
+- **Clock skew at SS**, own check 85.0 ps against 80 ps. The wide-leaf cut
+  that brought the clock slew at TT from 75.9 to 44.6 ps put its registers
+  one buffer level later than the rest. A cut that keeps the level count has
+  not run.
+- **Clock wire off M6 and M7**, 70 pieces (165 in `pass_7`), most in the
+  lane band where M6 is crowded. The flow no longer puts the M6 spacing rule
+  on the trunks (`runs/clock_layers.rst`, `runs/pass_8.rst`). A clock-first
+  detailed route was tried on an earlier pass's global route and stopped
+  after one 45-minute pass without a result.
+- **Global route overflow**, 4,041 edges, design review R4. Detailed routing
   ends with no marker in spite of it.
 
 ## Sign-off notes
@@ -113,28 +119,29 @@ What is open, each in `signoff/pending` or the design review:
 flat and no timing of a hierarchy is added.
 
 The `signoff` command of this machine (version 1.6d) is the sign-off, and
-only SIGNOFF PASS signs the block off. Its whole run on `pass_7`
-(`runs/pass_7.rst`) passes lock, size, structure, design, bench, crossings,
+only SIGNOFF PASS signs the block off. Its whole run on `pass_8`
+(`runs/pass_8.rst`) passes lock, size, structure, design, bench, crossings,
 equivalence, coverage, gate-level simulation of the final netlist, placement,
 mutants, LVS's items, power, grid, the comparison with the RTL, parasitics,
-macros, corners, DRC, IR drop, exceptions, constraints, sdc and the goals
+macros, corners, electrical, routing, DRC, IR drop, exceptions, constraints,
+sdc and the goals
 (hit latency 12, 1.0 vertex a lane and cycle, die 49,224 um2). DRC runs on
 101 of the die's 504 windows, as `signoff` draws them, and LVS traces metal
 to the cells' pins (ASAP7 has no LVS deck), with the memories as their LEF
 pins. Power and IR drop rest on the memories' typical views and on the
 memory power that the specification assumes, so both are estimates.
 
-The project's own checks on the pass all pass: the four-state reset check,
-scan shift through all 16 chains (12,777 flops), clock skew with the views'
-extracted parasitics, the SLVT share, the outline and the timing models. Of
-the rule reports, the reserved-track report passes and the clock-layer report
-fails.
+Of the project's own checks on the pass, the four-state reset check, scan
+shift through all 16 chains (12,777 flops), the SLVT share, the outline and
+the timing models pass, and clock skew with the views' extracted parasitics
+fails at SS (85.0 ps against 80 ps). Of the rule reports, the reserved-track
+report passes and the clock-layer report fails.
 
-`signoff/pending` held the fourth pass's rows when `pass_7` ran, so its
-verdict is FAIL on three rows under which nothing failed besides the real
-misses. The file now lists exactly the misses of `pass_7` (slack, clocks and
-the clock-layer report), and a second `signoff run` on the same build with it
-gives SIGNOFF OPEN, with 27 checks passing and slack and clocks open
+`signoff/pending` held the seventh pass's rows when `pass_8` ran, so its
+verdict is FAIL on the clocks row, under which nothing failed. The file now
+lists exactly the misses of `pass_8` (slack, the clock-layer report and the
+skew check). A second `signoff run` on the same build with it has not been
+made; the seventh pass's second run gave SIGNOFF OPEN in the same situation
 (`runs/pass_7.rst`).
 
 The outline is fixed at the one computed at RTL freeze (die 279.442 x
@@ -162,7 +169,8 @@ on a fresh clone of b2c17f4 with an empty HOME and nothing else on the
 machine, it passed in 24 minutes, over the 20 minutes that CI aims at (lock
 is N/A in a clone with no lock folder beside it). A dry run of `make -j2 ci`
 on a fresh clone of 40e4fce with 3 threads, beside `pass_7` on 12, passed in
-18 minutes.
+18 minutes, and one of a29fccc (empty HOME, 3 threads, beside `pass_8` on 12)
+in 25 minutes.
 
 Tools needed: the machine's `signoff` command (the sign-off, configured in
 `signoff/vdc.toml` with the specification's limits in
@@ -181,7 +189,7 @@ are placed. The rule reports go in with the verdict they measured.
 |---|---|---|
 | layout | `vdc.gds` | copy of the GDS that `make finish` streams from the final DEF |
 | abstract | `vdc.lef` | `write_abstract_lef` without the reserved-track blockages, then a check that no M7 shape lies on a reserved track |
-| netlist | `vdc.v` | `write_verilog -remove_cells` with every master that has no signal pin (taps and fillers in `pass_7`) |
+| netlist | `vdc.v` | `write_verilog -remove_cells` with every master that has no signal pin (taps and fillers) |
 | constraints | `vdc_func.sdc`, `vdc_shift.sdc` | `constraints/vdc.sdc` read in each mode on the final database and written with `write_sdc` |
 | parasitics | `vdc_slow.spef`, `vdc_fast.spef` | OpenRCX extraction of the final database, one session a corner |
 | timing models | `vdc_slow.lib`, `vdc_fast.lib` | `write_timing_model`, one session a corner, from `vdc_func.sdc` without `set_driving_cell` (kept as `vdc_slow.model.sdc`, `vdc_fast.model.sdc`) |
@@ -189,8 +197,8 @@ are placed. The rule reports go in with the verdict they measured.
 | rule reports | `reserved_tracks.rpt`, `clock_layers.rpt` | `flow/report_reserved_tracks.tcl` and `flow/report_clock_layers.tcl` on the final database |
 
 `make check-model` (also part of `make checks`, about 3 minutes) compares both
-timing models with the flat netlist at their corner. On `pass_7` it passes at
-both corners, with a largest difference of 1.1 ps against the 5 ps tolerance
+timing models with the flat netlist at their corner. On `pass_8` it passes at
+both corners, with a largest judged difference of 1.5 ps against the 5 ps tolerance
 (it failed on the fourth pass, for the reason given in `doc/integration.rst`).
 `make signoff` builds the whole set (`make views`) after GDS, so no view needs
 a hand step.
