@@ -76,8 +76,11 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        Detailed routing on the fifth pass's route (3,405 edges over) ended
        with no marker in six passes (``runs/pass_5.rst``), and on the
        seventh pass's (3,835 edges over) in eight, with routing, DRC on the
-       judged windows and LVS passing at sign-off (``runs/pass_7.rst``).
-       Open while the global route overflows, in the lane band above all.
+       judged windows and LVS passing at sign-off (``runs/pass_7.rst``). The
+       eighth pass's fan-out trees raised the overflow to 4,041 edges, and
+       its detailed routing still ended with no marker in eight passes
+       (``runs/pass_8.rst``). Open while the global route overflows, in the
+       lane band above all.
    * - R5
      - With every AHB-Lite input registered, HREADYOUT in the first data-phase
        cycle cannot depend on the transfer, so a read returns wrong data or an
@@ -160,7 +163,10 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        (VDD) and 1.14% (VSS), and 165 trunk pieces off M6 and M7, 113 of
        them in the lane band; laying the trunks again without the M6
        spacing rule on a copy of its route left 102
-       (``runs/clock_layers.rst``). Open.
+       (``runs/clock_layers.rst``). The eighth pass, whose trunks carry no
+       such rule: no block shape on the tracks, IR drop 1.25% and 1.14%, and
+       70 trunk pieces off M6 and M7, 56 of them in the lane band
+       (``runs/pass_8.rst``). Open.
    * - R13
      - ``hresetn`` rises and the master starts a transfer in the next cycle,
        as AHB-Lite allows. Behind a two-flop reset synchronizer the slave is

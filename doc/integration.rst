@@ -13,8 +13,12 @@ The block is not signed off. Figures that depend on a run are collected in
 tables marked *seventh pass*. They come from the seventh full pass
 (``runs/pass_7.rst``, one ``make signoff`` from commit 40e4fce), from its
 sign-off output, or from the hand-off set that ``make views`` wrote from that
-pass's final database, as each table says. The open items of that pass that
-reach the chip are listed at the end.
+pass's final database, as each table says. The eighth full pass
+(``runs/pass_8.rst``, commit 028c355) changed the placement of the result
+register, the buffering of nets of more than 128 loads and the clock tree's
+leaves; its sign-off figures are in the README, and the tables here were not
+brought to it. The open items of the eighth pass that reach the chip are
+listed at the end.
 
 Outline
 -------
@@ -248,11 +252,17 @@ each shift period is left outside the block for ``scan_in`` and ``scan_out``,
 and in functional mode half of the functional period.
 ``scan_en`` is held constant in both timed modes, so neither the constraints
 nor the timing model time it. It drives the scan enable of every scan flop and
-the test enable of the 16 clock gates through a buffer tree. In the fourth pass
+the test enable of the 16 clock gates through buffers. In the fourth pass
 its last pin switched 2.8 ns after the block pin at SS and 2.0 ns at FF,
 measured with OpenSTA on the hand-off netlist and parasitics, without derates
-and outside any make target; this was not measured again on the seventh pass. The tester therefore changes ``scan_en`` at least
-one shift period before the next active edge of either clock.
+and outside any make target. ``flow/trials/scan_en_latency.tcl`` (the same
+kind of measurement, ideal clocks) gave 2.73 ns at SS and 1.92 ns at FF on
+the seventh pass's views, where ``scan_en`` ran through a chain of 22
+buffers, and 479 ps at SS and 314 ps at FF on the eighth pass's, where it has
+a buffer tree (the latest check ends at a lane's clock gate; a scan flop's
+pin may be later by at most the difference of the setup times). The tester
+therefore changes ``scan_en`` at least one shift period before the next
+active edge of either clock.
 
 *Seventh pass*, from ``vdc_scan.def`` (12,777 flops):
 
@@ -395,22 +405,22 @@ The port arcs of the model start or end at registers and pass through no SRAM,
 but the clock insertion inside them shares the tree that drives the SRAM clock
 pins.
 
-Open items of the seventh pass
-------------------------------
+Open items of the eighth pass
+-----------------------------
 
-These items of the seventh pass concern the chip. The README lists the whole
+These items of the eighth pass concern the chip. The README lists the whole
 state of sign-off.
 
-- Setup misses by 29.0 ps at SS in functional mode on 54 endpoints. 15 are
-  internal (the reorder queue's head check into its release candidate, worst
-  -29.0 ps, and one MSHR register). 39 are paths from the input ``vo_ready``
-  into the result port register ``u_output.vo_data``, worst -12.4 ps: at SS
-  the block needs ``vo_ready`` 12.4 ps before the end of its 380 ps budget.
-  Every output path and every hold check passes at every corner.
-- The clock slew at TT is 75.9 ps against 60 ps on 4 register clock pins of
-  one leaf net in the lanes' line registers.
-- The clock-layer report (``clock_layers.rpt``) fails, with 165 pieces of
-  clock trunk wire off M6 and M7 away from pins. None of them is on M7 or
-  reaches a reserved track.
-- Global route overflows by 3,835 edges; detailed routing ends with no
+- Setup misses by 5.5 ps at SS in functional mode on 3 internal endpoints
+  (the reorder queue's head check into its release candidate, and one MSHR
+  register). Every port path, every output path and every hold check
+  passes at every corner; the ``vo_ready`` paths that failed in the seventh
+  pass pass.
+- The project's clock skew check gives 85.0 ps at SS against its 80 ps
+  target. Sign-off's clock checks pass: clock slew 44.6 ps at TT against
+  60 ps, port-register skew 22.6 ps at SS.
+- The clock-layer report (``clock_layers.rpt``) fails, with 70 pieces of
+  clock trunk wire off M6 and M7 away from pins. The reserved-track report
+  passes.
+- Global route overflows by 4,041 edges; detailed routing ends with no
   marker, and routing, DRC on the judged windows and LVS pass.
