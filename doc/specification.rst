@@ -721,7 +721,9 @@ trunk wire off M6 and M7 (``runs/clock_layers.rst``). A leaf that drives
 registers only and spans more than 50 um with its driver is cut into groups
 of at most 25 um, each with a leaf buffer, so that no register hangs at the
 end of a long leaf wire (the seventh pass's clock slew miss at TT was on a
-leaf of 82.7 um).
+leaf of 82.7 um). The group buffers take the old leaf buffer's place, fed
+from the net above it, so that the cut registers keep their level in the
+tree (``runs/place_5.rst``).
 
 Clock gates are integrated clock gates (ICGx2) behind the wrapper
 ``vdc_clock_gate``, with their test enable on ``scan_en``. There are

@@ -154,23 +154,57 @@ foreach port {clk hclk} {
     # leaves that also drive tree cells or memories are left as the tree builder made them
     if {$tree_load || [point_span $points] <= $leaf_span_limit} continue
     set before [point_span $points]
+    set name [$net getName]
     set groups [leaf_groups $sinks $leaf_group_limit]
+    # A leaf driven by a tree buffer is replaced by one buffer of the same cell for each
+    # group, all fed from the net above it, so that its registers keep their level in the
+    # tree; in the eighth pass a buffer under the old one made them the latest sinks and the
+    # skew 85.0 ps at SS. Any other leaf gets the group buffers under its driver.
+    set driver [[$net getFirstOutput] getInst]
+    set parent ""
+    if {[regexp {^BUFx} [[$driver getMaster] getName]]} {
+      set parent [[$driver findITerm A] getNet]
+    }
     foreach group $groups {
-      set pins {}
       set cx 0.0
       set cy 0.0
       foreach sink $group {
-        set iterm [lindex $sink 0]
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set cx [expr {$cx + [lindex $sink 1]}]
         set cy [expr {$cy + [lindex $sink 2]}]
       }
-      insert_buffer -buffer_cell $leaf_split_buffer -load_pins $pins \
-        -location [list [expr {$cx / [llength $group] / $dbu}] [expr {$cy / [llength $group] / $dbu}]] \
-        -buffer_name clkbuf_split_$split_buffers -net_name clknet_split_$split_buffers
+      set cx [expr {round($cx / [llength $group])}]
+      set cy [expr {round($cy / [llength $group])}]
+      if {$parent ne ""} {
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_buffers]
+        set branch [odb::dbNet_create $block clknet_split_$split_buffers]
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+      } else {
+        set pins {}
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        insert_buffer -buffer_cell $leaf_split_buffer -load_pins $pins \
+          -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+          -buffer_name clkbuf_split_$split_buffers -net_name clknet_split_$split_buffers
+      }
       incr split_buffers
     }
-    puts [format "leaf %s: %.1f um, %d sinks in %d groups" [$net getName] $before [llength $sinks] [llength $groups]]
+    # the old leaf buffer drives nothing now
+    if {$parent ne ""} {
+      [$driver findITerm A] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    puts [format "leaf %s: %.1f um, %d sinks in %d groups" $name $before [llength $sinks] [llength $groups]]
     incr split_leaves
   }
 }

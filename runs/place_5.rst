@@ -124,3 +124,29 @@ first net list and was rewritten to connect the database objects directly,
 and a leaf step that gave a buffer only to the half farther from the driver
 left the driver's own half as wide as before (82.3 to 81.7 um) and was
 replaced by the cut into groups above.
+
+Wide leaves cut beside the old leaf buffer
+------------------------------------------
+
+The eighth pass (``pass_8.rst``) showed that the cut above costs skew: its
+group buffers hang under the old leaf buffer, one level below every other
+register, and the project's skew check gave 85.0 ps at SS against 80 ps,
+with ``u_crossbar.lane_line[1508]`` of the cut leaf the latest sink. The cut
+was changed (commit after cb19877): a leaf driven by a tree buffer is
+replaced by one buffer of the same cell for each group, all fed from the net
+above the old buffer, which is removed; a leaf with any other driver keeps
+the buffers under its driver. The tree stage on the same placement (the
+adopted one, 14 threads, 00:18 to 00:38):
+
+========================== =========== =========== ========= ======================================
+tree stage                 WNS (ps)    TNS (ns)    hold FF   clk latency at SS (flow's estimate)
+========================== =========== =========== ========= ======================================
+seventh pass               -18.3       -0.63       +0.9      302.1 to 425.3 ps (123.2), latest a memory
+cut under the leaf buffer  -19.9       -0.41       +11.2     302.0 to 434.0 ps (131.9), latest
+                                                             ``u_crossbar.lane_line[1500]``
+cut beside it              -19.9       -0.41       +10.8     302.0 to 425.8 ps (123.7), latest a memory
+========================== =========== =========== ========= ======================================
+
+The same 10 leaves were cut into 32 groups. The flow's latency report uses
+placement parasitics and is not the skew check's figure; the check runs on
+the views of a full pass, and none has run with this cut.
