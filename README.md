@@ -26,9 +26,10 @@ The design is **not signed off**, and release 1.0 has not been made. The
 figures below come from `pass_8`, the eighth full pass (`runs/pass_8.rst`):
 one uninterrupted `make signoff` from a clean clone of commit 028c355, on 12
 threads, in 4 h 7 min. Other runs are named where they are used (see
-`runs/runs.rst`). Commits after 028c355 change records, documents, the
-pending list and trial scripts outside the flow, and no file that the flow
-builds from.
+`runs/runs.rst`). Commit f68d157 changes the tree stage's wide-leaf cut
+(`flow/cts.tcl`, `runs/place_5.rst`), which no full pass has run yet; the
+other commits after 028c355 change records, documents, the pending list and
+trial scripts outside the flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -103,8 +104,9 @@ What is open, each in `signoff/pending` or the design review:
   (`runs/pass_8.rst`).
 - **Clock skew at SS**, own check 85.0 ps against 80 ps. The wide-leaf cut
   that brought the clock slew at TT from 75.9 to 44.6 ps put its registers
-  one buffer level later than the rest. A cut that keeps the level count has
-  not run.
+  one buffer level later than the rest. Since f68d157 the cut keeps the
+  level count; at the tree stage that took the latest arrival from 434.0 to
+  425.8 ps (a memory, as in `pass_7`), and no full pass has run with it.
 - **Clock wire off M6 and M7**, 70 pieces (165 in `pass_7`), most in the
   lane band where M6 is crowded. The flow no longer puts the M6 spacing rule
   on the trunks (`runs/clock_layers.rst`, `runs/pass_8.rst`). A clock-first
