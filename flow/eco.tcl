@@ -390,8 +390,160 @@ global_route -end_incremental -allow_congestion
 # have the same pin shapes at every threshold voltage, so no wire changes.
 set slvt_cells [swap_failing_paths slow 30 10]
 
+# later capture clock
+# A register that still fails setup at SS after the swaps gets its clock one buffer later:
+# a BUFx4, the smallest buffer of the tree, between its leaf net and its clock pin, shared by
+# the failing registers of one leaf. This is done only where it cannot cost a check that
+# passes:
+# - hold at FF into the register is above 15 ps, about 1.5 times the buffer's delay at FF
+#   (the flow's timing mode times the functional and the shift paths together, so this takes
+#   in the scan input; the hold repair below then runs on the result as on every endpoint);
+# - every path that the register launches has more than 25 ps of setup slack at SS, about
+#   the buffer's delay there;
+# - the register's clock arrives at SS at least 30 ps before the latest sink of its clock,
+#   so that the block's skew does not grow;
+# - its leaf net keeps at least one other sink, so that no leaf net becomes a trunk net that
+#   drives nothing but the new buffer.
+# On the eighth pass the three endpoints left after the swaps (-5.5 ps) had 31.9, 22.0 and
+# 18.0 ps of hold at FF and launched paths with 724, 723 and 149 ps of slack.
+proc arrival_at {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e9} {
+    return ""
+  }
+  return $arrival
+}
+
+proc worst_path_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc delay_capture_clocks {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set hold_room 15.0
+  set launch_room 25.0
+  set arrival_room 30.0
+  set latest {}
+  set clock_of {}
+  foreach clock {clk hclk} {
+    set high ""
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      dict set clock_of [get_full_name $pin] $clock
+      set arrival [arrival_at $pin]
+      if {$arrival ne "" && ($high eq "" || $arrival > $high)} {
+        set high $arrival
+      }
+    }
+    dict set latest $clock $high
+  }
+  # a later search frees the paths of an earlier one, so the endpoints are read first; names
+  # hold brackets, which a pattern would read as a character class, so objects are kept
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    lappend failing [get_property $path endpoint] [get_property $path slack]
+  }
+  set groups {}
+  set report {}
+  foreach {pin setup} $failing {
+    set pin_name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      lappend report [format "%s: setup %.1f ps, a port, left" $pin_name $setup]
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master_name]} {
+      lappend report [format "%s: setup %.1f ps, not a register, left" $pin_name $setup]
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set leaf [$clock_iterm getNet]
+    set clock_pin ""
+    foreach candidate [get_pins -of_objects $cell] {
+      if {[get_property $candidate name] eq "CLK"} {
+        set clock_pin $candidate
+      }
+    }
+    if {$clock_pin eq "" || ![dict exists $clock_of [get_full_name $clock_pin]]} {
+      lappend report [format "%s: setup %.1f ps, no clock pin of clk or hclk, left" $pin_name $setup]
+      continue
+    }
+    set arrival [arrival_at $clock_pin]
+    set clock_name [dict get $clock_of [get_full_name $clock_pin]]
+    set hold [worst_path_slack -path_delay min -corner fast -to $cell]
+    set launched [worst_path_slack -path_delay max -corner slow -from $cell]
+    set others 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        incr others
+      }
+    }
+    set ok [expr {$arrival ne "" && $clock_name ne "" && $hold > $hold_room &&
+                  $launched > $launch_room && $others > 0 &&
+                  $arrival + $arrival_room <= [dict get $latest $clock_name]}]
+    lappend report [format "%s: setup %.1f ps, hold FF %.1f ps, launched %.1f ps, clock %s ps of latest %s ps: %s" \
+      $pin_name $setup $hold $launched $arrival [dict get $latest $clock_name] \
+      [expr {$ok ? "later clock" : "left"}]]
+    if {$ok} {
+      dict set groups [$leaf getName] [$inst getName] 1
+    }
+  }
+  set index 0
+  dict for {leaf_name names} $groups {
+    set leaf [$block findNet $leaf_name]
+    set insts {}
+    foreach name [dict keys $names] {
+      lappend insts [$block findInst $name]
+    }
+    # the leaf keeps another sink besides the registers that move to the new net
+    set others 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $insts [$iterm getInst]] < 0} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      lappend report "$leaf_name: no other sink would be left, not changed"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set buffer [odb::dbInst_create $block $master capture_clkbuf_$index]
+    set branch [odb::dbNet_create $block capture_clknet_$index]
+    $branch setSigType CLOCK
+    foreach inst $insts {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+    $buffer setPlacementStatus PLACED
+    lappend report "capture_clkbuf_$index on $leaf_name: [llength $insts] registers"
+    incr index
+  }
+  return [list $index $report]
+}
+
 # hold at both corners
 global_route -start_incremental
+lassign [delay_capture_clocks] capture_buffers capture_report
+foreach line $capture_report {
+  puts "capture clock: $line"
+}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -verbose
 
@@ -497,6 +649,10 @@ foreach label {"setup slow wns (ps)" "hold fast wns (ps)" "max slew violators sl
 }
 puts $report "cells added: [expr {[lindex $repaired 3] - [lindex $before 3]}]"
 puts $report "cells moved to SLVT: $slvt_cells"
+puts $report "capture clock buffers: $capture_buffers"
+foreach line $capture_report {
+  puts $report "  $line"
+}
 puts $report [format "SLVT share: %.2f%%" [slvt_share]]
 puts $report "nets to route: $unrouted"
 puts $report "wires cleared: $changed_nets changed nets beside the router's own, $marker_nets nets with router markers"
