@@ -93,3 +93,50 @@ not require it. The flow keeps it for now: without it the report would still
 fail and the trunks would lose their double spacing on M6. A full pass with
 the rule off in ``flow/cts.tcl`` is the next step on this class; none has
 run.
+
+Eighth pass, and a third attempt at global route
+------------------------------------------------
+
+The eighth pass (``pass_8.rst``) ran with the M6 rule off: 70 pieces on 40 of
+348 trunk nets, 56 of them in the lane band (y 40 to 80 um), 44 shorter than
+0.25 um. That was the second completed attempt on this class (the reroute
+above was the first).
+
+Where a trunk leaves M6 in the lane band, M6 is full of long signal runs. On
+the eighth pass's final DEF, at the 21.8 um M4 run of ``clknet_leaf_3_clk``
+(x 70.9 to 92.7 um, y 65.47 um), the M6 tracks from y 64.85 to 66.19 um
+carry, beside four clock nets, the signal runs ``_010732_`` (x 81.1 to
+164.7 um), ``_010376_`` (69.5 to 121.5 um), ``_019557_`` (79.2 to 94.6 um),
+``net31977`` and ``net29844`` (each about 15 um) and ``rel_load[4]``
+(listed by ``flow/trials/layer_at.py``).
+
+Third attempt: fewer signals on M6 in the lane band. The global route stage
+of ``flow/global_route.tcl`` with the trial knob ``VDC_GR_BAND_M6=0.5`` (M6
+capacity in the band y 40 to 80 um halved, the rest of the die at the flow's
+0.25) ran beside the same stage without it, both on the tree of commit
+f68d157 (the eighth pass's placement with the wide-leaf cut beside the old
+buffer), 4 threads each. Guides in the band from
+``flow/trials/band_guides.tcl`` (width plus height of each guide box, um):
+
+=========================== ============== ===================
+figure                      flow           M6 in the band 0.5
+=========================== ============== ===================
+signal guides on M6, band   30,208         14,889
+clock guides on M6, band    6,794          6,582
+clock guides on M4, band    2,175          2,014
+overflow before repair      3,817          4,398
+overflow after repair       3,856          4,413
+setup at SS (ps), wns / tns -23.7 / -248.9 -34.3 / -567.5
+hold at FF (ps)             +9.9           +10.0
+=========================== ============== ===================
+
+The knob halves the signals' M6 in the band, but moves them onto M2 to M5
+(M3 overflow 1,373 to 1,768 edges) and costs 10.6 ps of worst setup and
+twice the total negative slack at SS on global-route parasitics, while
+setup is the sign-off's last open slack item. Most of the eighth pass's
+pieces are via landings shorter than 0.25 um, so fewer signals on M6 would
+make fewer pieces, not none. The attempt was stopped at global route and
+not taken into the flow; no detailed route ran with it, so its effect on
+the report is not measured. The class stays open with 70 pieces as its best
+figure (eighth pass), after two completed attempts and this one, which was
+judged at global route only.

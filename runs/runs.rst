@@ -103,4 +103,6 @@ pass_8    028c355  global route    -54  -0.22  +9.7 4,041    n/a n/a    after re
 pass_8    028c355  detailed route  n/a  n/a    n/a  4,041    0   n/a    eight passes in 53 min on 12 threads, clock layers 70 pieces, pass_8.rst
 pass_8    028c355  post-route rep. -5.5 n/a    +5.7 n/a      n/a n/a    extracted: -37.1 -> -5.5 ps, hold -5.0 -> +5.7, slew 4 -> 0, 18 cells, 32 nets, route 0 markers
 pass_8    028c355  sign-off        -5.5 -0.01  +5.2 4,041    0   25,129 SIGNOFF FAIL on one stale pending row, setup 3 endpoints, TT clock slew 44.6, own skew 85.0 FAIL, pass_8.rst
+grflow    f68d157* global route    -24  -0.25  +9.9 3,856    n/a n/a    wide-leaf cut beside the old buffer, 3,817 before repair, band_guides: signal M6 30,208, clock_layers.rst
+grband    f68d157* global route    -34  -0.57  +10  4,413    n/a n/a    M6 at 0.5 in the lane band: signal M6 14,889, setup -10.6 ps, not adopted, clock_layers.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
