@@ -489,11 +489,18 @@ proc delay_capture_clocks {} {
                   $launched > $launch_room && $others > 0 &&
                   $arrival + $arrival_room <= [dict get $latest $clock_name]}]
     lappend report [format "%s: setup %.1f ps, hold FF %.1f ps, launched %.1f ps, clock %s ps of latest %s ps: %s" \
-      $pin_name $setup $hold $launched $arrival [dict get $latest $clock_name] \
+      $pin_name $setup $hold $launched \
+      [expr {$arrival eq "" ? "none" : [format %.1f $arrival]}] [format %.1f [dict get $latest $clock_name]] \
       [expr {$ok ? "later clock" : "left"}]]
     if {$ok} {
       dict set groups [$leaf getName] [$inst getName] 1
     }
+  }
+  # the registers that the port budgets count from in this session (see below)
+  set references {}
+  foreach key [array names ::clock_arrival::chosen] {
+    set reference $::clock_arrival::chosen($key)
+    lappend references [lindex [split $key ,] 0] $reference [arrival_at $reference]
   }
   set index 0
   dict for {leaf_name names} $groups {
@@ -534,6 +541,36 @@ proc delay_capture_clocks {} {
     $buffer setPlacementStatus PLACED
     lappend report "capture_clkbuf_$index on $leaf_name: [llength $insts] registers"
     incr index
+  }
+  # port budgets
+  # The SDC's input delays count from the clock arrival at one register near the mean, the
+  # reference pin, chosen when the constraints were read. If this step delayed that register,
+  # every input port of its clock launches later by the buffer's delay in this session, and
+  # hold on the port paths looks better than a new session, which chooses another register,
+  # will find it. On the eighth pass's routed database the reference pin of clk was
+  # u_queue.candidate_info[59], one of the three registers delayed, and the hold repair left
+  # scan_in[0] to u_queue.rel_slot[14]/SI at -5.4 ps at FF. The minimum input delays of those
+  # ports are taken down by the delay that the reference register gained at SS, which is more
+  # than at FF, so that hold on the port paths is judged as sign-off will judge it or worse.
+  foreach {clock reference before} $references {
+    set after [arrival_at $reference]
+    if {$before eq "" || $after eq "" || $after - $before < 0.01} continue
+    set clock_object [sta::find_clock $clock]
+    set ports {}
+    dict for {pin edges} $::clock_arrival::referenced {
+      foreach edge [dict keys $edges] {
+        if {[string match "$clock_object,*" $edge]} {
+          lappend ports [get_ports [get_full_name $pin]]
+          break
+        }
+      }
+    }
+    if {[llength $ports] == 0} {
+      error "capture clock: the reference pin of $clock moved, but no port counts from it"
+    }
+    set_input_delay -min [expr {$before - $after}] -clock $clock -reference_pin $reference $ports
+    lappend report [format "%s: the reference pin of %s, %s, is %.1f ps later at SS; the minimum input delay of its %d ports is %.1f ps" \
+      $clock $clock [get_full_name $reference] [expr {$after - $before}] [llength $ports] [expr {$before - $after}]]
   }
   return [list $index $report]
 }
