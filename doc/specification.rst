@@ -855,6 +855,17 @@ and the final database has 5.87% SLVT cells (``runs/pass_7.rst``). A path that
 still fails when all of its logic is SLVT needs a change to the RTL, the
 placement or the clock tree.
 
+After the swaps, a register that still fails setup at SS gets its clock one
+buffer later: a BUFx4, the smallest buffer of the tree, between its leaf net
+and its clock pin. This is done only where hold at FF into the register is
+above 15 ps, the paths that it launches have more than 25 ps of setup slack
+at SS, its clock arrives at SS at least 30 ps before the latest sink of its
+clock, so that the skew does not grow, and its leaf keeps another sink. The
+hold repair runs after it. If the delayed register is the one that the port
+budgets count from in that session (see Port budgets), the minimum input
+delays of its ports come down by the delay that it gained, so that hold on
+the port paths is judged as a new session will judge it (``runs/eco_3.rst``).
+
 Budgets and margins
 -------------------
 
