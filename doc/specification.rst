@@ -859,8 +859,10 @@ After the swaps, a register that still fails setup at SS gets its clock one
 buffer later: a BUFx4, the smallest buffer of the tree, between its leaf net
 and its clock pin. This is done only where hold at FF into the register is
 above 15 ps, the paths that it launches have more than 25 ps of setup slack
-at SS, its clock arrives at SS at least 30 ps before the latest sink of its
-clock, so that the skew does not grow, and its leaf keeps another sink. The
+at SS, its clock at SS with 30 ps added stays within the 80 ps skew target of
+the earliest sink of its clock (on the timing session's derated arrivals,
+which spread 5% wider than the skew check's), and its leaf keeps another
+sink. The
 hold repair runs after it. If the delayed register is the one that the port
 budgets count from in that session (see Port budgets), the minimum input
 delays of its ports come down by the delay that it gained, so that hold on

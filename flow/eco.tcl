@@ -400,8 +400,12 @@ set slvt_cells [swap_failing_paths slow 30 10]
 #   in the scan input; the hold repair below then runs on the result as on every endpoint);
 # - every path that the register launches has more than 25 ps of setup slack at SS, about
 #   the buffer's delay there;
-# - the register's clock arrives at SS at least 30 ps before the latest sink of its clock,
-#   so that the block's skew does not grow;
+# - the register's clock at SS, 30 ps later (the buffer gave 26 ps at SS on the eighth
+#   pass's database), stays within 80 ps of the earliest sink of its clock, the project's
+#   skew limit; this session's derates make every spread of arrivals 5% wider than the skew
+#   check measures it, which is the margin. The first version asked for 30 ps before the
+#   latest sink, which left three of the ninth pass's eight failing registers alone for
+#   0.9 to 4.9 ps;
 # - its leaf net keeps at least one other sink, so that no leaf net becomes a trunk net that
 #   drives nothing but the new buffer.
 # On the eighth pass the three endpoints left after the swaps (-5.5 ps) had 31.9, 22.0 and
@@ -428,18 +432,25 @@ proc delay_capture_clocks {} {
   set hold_room 15.0
   set launch_room 25.0
   set arrival_room 30.0
+  set skew_limit 80.0
   set latest {}
+  set earliest {}
   set clock_of {}
   foreach clock {clk hclk} {
     set high ""
+    set low ""
     foreach pin [all_registers -clock_pins -clock $clock] {
       dict set clock_of [get_full_name $pin] $clock
       set arrival [arrival_at $pin]
       if {$arrival ne "" && ($high eq "" || $arrival > $high)} {
         set high $arrival
       }
+      if {$arrival ne "" && ($low eq "" || $arrival < $low)} {
+        set low $arrival
+      }
     }
     dict set latest $clock $high
+    dict set earliest $clock $low
   }
   # a later search frees the paths of an earlier one, so the endpoints are read first; names
   # hold brackets, which a pattern would read as a character class, so objects are kept
@@ -487,10 +498,10 @@ proc delay_capture_clocks {} {
     }
     set ok [expr {$arrival ne "" && $clock_name ne "" && $hold > $hold_room &&
                   $launched > $launch_room && $others > 0 &&
-                  $arrival + $arrival_room <= [dict get $latest $clock_name]}]
-    lappend report [format "%s: setup %.1f ps, hold FF %.1f ps, launched %.1f ps, clock %s ps of latest %s ps: %s" \
+                  $arrival + $arrival_room <= [dict get $earliest $clock_name] + $skew_limit}]
+    lappend report [format "%s: setup %.1f ps, hold FF %.1f ps, launched %.1f ps, clock %s ps, earliest %s, latest %s ps: %s" \
       $pin_name $setup $hold $launched \
-      [expr {$arrival eq "" ? "none" : [format %.1f $arrival]}] [format %.1f [dict get $latest $clock_name]] \
+      [expr {$arrival eq "" ? "none" : [format %.1f $arrival]}] [format %.1f [dict get $earliest $clock_name]] [format %.1f [dict get $latest $clock_name]] \
       [expr {$ok ? "later clock" : "left"}]]
     if {$ok} {
       dict set groups [$leaf getName] [$inst getName] 1
