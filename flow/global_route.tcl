@@ -23,18 +23,6 @@ proc route_globally {iterations args} {
 # pass's clock tree made no progress in 40 minutes, each buffer waiting on whole-grid passes
 # of the router, so the route that repair reads has none.
 set_global_routing_layer_adjustment M2-M7 0.25
-# Trial knob, unset in the flow: VDC_GR_BAND_M6 takes M6 capacity down to the given share in
-# the lane band (y 40 to 80 um, the core's width), where the detailed router moves clock
-# trunks off M6 (runs/clock_layers.rst, third attempt). On the tree of f68d157 at 0.5 it halved
-# the signals' M6 guides in the band, but added 557 overflowed edges and cost 10.6 ps of setup
-# at SS, so the flow does not use it.
-if {[info exists ::env(VDC_GR_BAND_M6)] && $::env(VDC_GR_BAND_M6) ne ""} {
-  set core [[ord::get_db_block] getCoreArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set_global_routing_region_adjustment [list [expr {[$core xMin] / double($dbu)}] 40 \
-    [expr {[$core xMax] / double($dbu)}] 80] -layer M6 -adjustment $::env(VDC_GR_BAND_M6)
-  puts "M6 in the lane band at $::env(VDC_GR_BAND_M6)"
-}
 set overflow [route_globally 0 -congestion_report_file $report_dir/5_1_congestion.rpt]
 puts "global route overflow before repair: $overflow"
 

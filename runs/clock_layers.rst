@@ -111,11 +111,13 @@ carry, beside four clock nets, the signal runs ``_010732_`` (x 81.1 to
 (listed by ``flow/trials/layer_at.py``).
 
 Third attempt: fewer signals on M6 in the lane band. The global route stage
-of ``flow/global_route.tcl`` with the trial knob ``VDC_GR_BAND_M6=0.5`` (M6
+run through ``flow/trials/gr_band_m6.tcl`` with ``VDC_GR_BAND_M6=0.5`` (M6
 capacity in the band y 40 to 80 um halved, the rest of the die at the flow's
 0.25) ran beside the same stage without it, both on the tree of commit
 f68d157 (the eighth pass's placement with the wide-leaf cut beside the old
-buffer), 4 threads each. Guides in the band from
+buffer), 4 threads each. (The trial ran the wrapper's lines inside a copy of
+the stage script; the wrapper, written after it, has not been run.) Guides in
+the band from
 ``flow/trials/band_guides.tcl`` (width plus height of each guide box, um):
 
 =========================== ============== ===================
