@@ -63,3 +63,47 @@ delayed, so in the repair session every ``clk`` input port launched about
 much better. A new session (the timing session above, and sign-off) chooses
 another register (``u_queue.info[20][16]``, 0.4 ps from the old one) and finds
 the path at -5.4 ps.
+
+The fix: when the step delays a register that is the session's reference pin,
+the minimum input delays of the ports that count from it come down by the
+delay that the register gained at SS (commit f1d98a1). On the same copy, the
+repair session of f1d98a1 logged::
+
+   capture clock: clk: the reference pin of clk, u_queue.candidate_info[59]$_DFF_P_/CLK, is 26.0 ps later at SS; the minimum input delay of its 385 ports is -26.0 ps
+   [INFO RSZ-0046] Found 12 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -17.709 | -22.914 | u_queue.rel_slot[14]$_DFFE_PP_/SI
+
+so the hold repair saw the port path again, 9.6 ps worse than the eighth
+pass's own repair saw it (-8.1 ps), since the gain at SS is larger than at
+FF. Its route session was stopped at its first pass by mistake (a command
+meant for the pass's own stage also matched it), so this version has no
+extracted figures from the eighth pass's database; the ninth pass is its
+judgement.
+
+Ninth pass, first version of the bound
+--------------------------------------
+
+The ninth pass (``pass_9.rst``) reached its post-route stage with the
+scripts of f1d98a1. After the swaps, eight registers still failed setup at
+SS; the step's report::
+
+   u_queue.candidate_info[63]$_DFF_P_/D: setup -7.6 ps, hold FF 30.1 ps, launched 722.1 ps, clock 383.1 ps of latest 408.2 ps: left
+   u_queue.candidate_info[59]$_DFF_P_/D: setup -7.1 ps, hold FF 22.3 ps, launched 723.9 ps, clock 383.9 ps of latest 408.2 ps: left
+   u_mshr.inval_set[5]$_DFF_P_/D: setup -5.4 ps, hold FF 22.3 ps, launched 176.0 ps, clock 370.2 ps of latest 408.2 ps: later clock
+   u_mshr.inval_set[1]$_DFF_P_/D: setup -5.1 ps, hold FF 14.8 ps, launched 151.7 ps, clock 370.2 ps of latest 408.2 ps: left
+   u_queue.candidate_info[64]$_DFF_P_/D: setup -3.2 ps, hold FF 17.0 ps, launched 653.2 ps, clock 383.0 ps of latest 408.2 ps: left
+   u_queue.candidate_info[67]$_DFF_P_/D: setup -3.2 ps, hold FF 31.7 ps, launched 649.8 ps, clock 371.0 ps of latest 408.2 ps: later clock
+   u_mshr.inval_set[3]$_DFF_P_/D: setup -1.8 ps, hold FF 36.1 ps, launched 143.7 ps, clock 377.1 ps of latest 408.2 ps: later clock
+   u_mshr.inval_set[6]$_DFF_P_/D: setup -0.2 ps, hold FF 32.4 ps, launched 150.8 ps, clock 377.1 ps of latest 408.2 ps: later clock
+
+With the wide-leaf cut beside the old buffer (f68d157) the latest sink came
+down to 408.2 ps in this session (430.9 ps on the eighth pass's database),
+and three registers failed the bound "30 ps before the latest sink" by 0.9
+to 4.9 ps. That bound keeps the latest arrival where it is, which is more
+than the skew target asks. The stage was stopped in its route session, and
+the bound became the skew target itself: the register's clock with 30 ps
+added stays within 80 ps of the earliest sink of its clock, on the session's
+derated arrivals, which spread 5% wider than the skew check measures them
+(commit 7fbc29b). ``u_mshr.inval_set[1]`` stays left by the hold bound (14.8
+ps against 15). The post-route stage then ran again from the routed
+database.
