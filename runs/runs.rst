@@ -105,4 +105,11 @@ pass_8    028c355  post-route rep. -5.5 n/a    +5.7 n/a      n/a n/a    extracte
 pass_8    028c355  sign-off        -5.5 -0.01  +5.2 4,041    0   25,129 SIGNOFF FAIL on one stale pending row, setup 3 endpoints, TT clock slew 44.6, own skew 85.0 FAIL, pass_8.rst
 grflow    f68d157* global route    -24  -0.25  +9.9 3,856    n/a n/a    wide-leaf cut beside the old buffer, 3,817 before repair, band_guides: signal M6 30,208, clock_layers.rst
 grband    f68d157* global route    -34  -0.57  +10  4,413    n/a n/a    M6 at 0.5 in the lane band: signal M6 14,889, setup -10.6 ps, not adopted, clock_layers.rst
+eco3a     2f678c2* post-route rep. +0.1 0      -5.4 n/a      0   n/a    pass_8's routed database, later capture clock on 3 registers: setup closed, hold opened on scan_in[0] (reference pin), eco_3.rst
+pass_9    2f678c2  placement       -18  -1.3   n/a  n/a      n/a n/a    ninth full pass, 12 threads, same as pass_8, pass_9.rst
+pass_9    2f678c2  tree, hold      -20  -0.41  +11  n/a      n/a n/a    wide-leaf cut beside the old buffer, 5,993 hold buffers, pass_9.rst
+pass_9    2f678c2  global route    -24  -0.25  +9.9 3,856    n/a n/a    after repair, 3,817 before it, 258 hold buffers, pass_9.rst
+pass_9    2f678c2  detailed route  n/a  n/a    n/a  3,856    0   n/a    eight passes in 43 min on 12 threads, pass_9.rst
+pass_9    7fbc29b  post-route rep. -5.7 n/a    +6.3 n/a      0   n/a    extracted -29.3 before; 205 cells to SLVT, 7 registers on a later clock; route 0 markers, eco_3.rst
+pass_9    a15b88e  sign-off        -5.0 -0.005 +6.3 3,856    0   25,293 SIGNOFF OPEN (27 pass, slack open: 1 endpoint), own checks all pass (skew 70.5), clock layers 81, pass_9.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
