@@ -107,3 +107,39 @@ derated arrivals, which spread 5% wider than the skew check measures them
 (commit 7fbc29b). ``u_mshr.inval_set[1]`` stays left by the hold bound (14.8
 ps against 15). The post-route stage then ran again from the routed
 database.
+
+Ninth pass, bound from the skew target
+--------------------------------------
+
+The stage's repair session of 7fbc29b on the ninth pass's routed database::
+
+   u_queue.candidate_info[63]$_DFF_P_/D: setup -7.6 ps, hold FF 30.1 ps, launched 722.1 ps, clock 383.1 ps, earliest 337.2, latest 408.2 ps: later clock
+   u_queue.candidate_info[59]$_DFF_P_/D: setup -7.1 ps, hold FF 22.3 ps, launched 723.9 ps, clock 383.9 ps, earliest 337.2, latest 408.2 ps: later clock
+   u_mshr.inval_set[5]$_DFF_P_/D: setup -5.4 ps, hold FF 22.3 ps, launched 176.0 ps, clock 370.2 ps, earliest 337.2, latest 408.2 ps: later clock
+   u_mshr.inval_set[1]$_DFF_P_/D: setup -5.1 ps, hold FF 14.8 ps, launched 151.7 ps, clock 370.2 ps, earliest 337.2, latest 408.2 ps: left
+   u_queue.candidate_info[64]$_DFF_P_/D: setup -3.2 ps, hold FF 17.0 ps, launched 653.2 ps, clock 383.0 ps, earliest 337.2, latest 408.2 ps: later clock
+   u_queue.candidate_info[67]$_DFF_P_/D: setup -3.2 ps, hold FF 31.7 ps, launched 649.8 ps, clock 371.0 ps, earliest 337.2, latest 408.2 ps: later clock
+   u_mshr.inval_set[3]$_DFF_P_/D: setup -1.8 ps, hold FF 36.1 ps, launched 143.7 ps, clock 377.1 ps, earliest 337.2, latest 408.2 ps: later clock
+   u_mshr.inval_set[6]$_DFF_P_/D: setup -0.2 ps, hold FF 32.4 ps, launched 150.8 ps, clock 377.1 ps, earliest 337.2, latest 408.2 ps: later clock
+   capture_clkbuf_0 on clknet_leaf_25_clk_regs: 2 registers
+   capture_clkbuf_1 on clknet_leaf_29_clk_regs: 1 registers
+   capture_clkbuf_2 on clknet_leaf_572_clk_regs: 1 registers
+   capture_clkbuf_3 on clknet_leaf_58_clk_regs: 1 registers
+   capture_clkbuf_4 on clknet_leaf_571_clk_regs: 2 registers
+
+The reference pin of the port budgets was not among them this time, so no
+input delay changed. The hold repair then started from -12.8 ps at
+``u_queue.rel_slot[14]/SI`` (from ``scan_in[0]``) and ended at +6.3 ps at FF;
+the incremental route of 41 nets ended with 0 markers. On the extracted
+final database (``pass_9.rst``): setup at SS -5.0 ps on
+``u_mshr.inval_set[1]`` alone, hold +6.3 ps at FF and +9.0 ps at SS, and the
+skew check 70.5 ps at SS. In the extracted timing the buffer added 23.7 ps
+to ``u_mshr.inval_set[5]``'s capture clock at SS.
+
+So the step closed seven of eight failing registers without opening hold
+or skew. The last one, ``u_mshr.inval_set[1]``, has 14.8 ps of hold at FF, and
+a BUFx4 on its clock would leave about the hold repair's 5 ps margin or
+less, so the repair would put a hold buffer on its data pin, through which
+the failing path also runs. Not tried: an earlier launch clock for its
+start register ``u_mshr.done_id[1]`` (one level up its tree), which the
+launch register's own hold and capture paths would have to allow.
