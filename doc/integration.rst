@@ -10,15 +10,12 @@ copy into ``build/vdc/views/`` from the final database, and the README lists
 them (section Hand-off views).
 
 The block is not signed off. Figures that depend on a run are collected in
-tables marked *seventh pass*. They come from the seventh full pass
-(``runs/pass_7.rst``, one ``make signoff`` from commit 40e4fce), from its
-sign-off output, or from the hand-off set that ``make views`` wrote from that
-pass's final database, as each table says. The eighth full pass
-(``runs/pass_8.rst``, commit 028c355) changed the placement of the result
-register, the buffering of nets of more than 128 loads and the clock tree's
-leaves; its sign-off figures are in the README, and the tables here were not
-brought to it. The open items of the eighth pass that reach the chip are
-listed at the end.
+tables marked *ninth pass*. They come from the ninth full pass
+(``runs/pass_9.rst``, ``make signoff`` from commit 2f678c2, with the
+post-route stage of a15b88e), from its sign-off output, or from the hand-off
+set that ``make views`` wrote from that pass's final database, as each table
+says. The open items of the ninth pass that reach the chip are listed at the
+end.
 
 Outline
 -------
@@ -52,8 +49,9 @@ apart, so each interface takes a short stretch of its edge, and the chip must
 fan its wires out from there. Pins are placed in every run, so their positions
 are taken from the LEF of the pass that is delivered. Edges and layers stay.
 
-*Seventh pass*, from the LEF abstract written from its final database (the
-same edges, layers and positions as in the fourth pass):
+*Ninth pass*, from the LEF abstract written from its final database by
+``flow/trials/pin_table.py`` (the same edges, layers and positions as in the
+fourth and seventh passes):
 
 =================== ===== ===== ====== ================ ======================
 interface           ports edge  layer  pins             centres along the edge
@@ -99,7 +97,7 @@ die. No wire, via, pin, supply strap, fill or cell shape of the block touches
 one of them. The reserved-track report of the final database
 (``reserved_tracks.rpt``) counts each of these kinds and passes only at zero,
 and the abstract view stops when an M7 shape of the LEF reaches a reserved
-track. Both passed in the seventh pass, as in the fourth.
+track. Both passed in the ninth pass, as in the fourth and seventh.
 
 The block's own M7 shapes lie on the two tracks between, at x = 0.080 and
 0.144 + 0.192 *n* um. The flow gives them the minimum width of 0.032 um, with
@@ -134,7 +132,7 @@ of the chip's grid add, so the chip's grid may drop at most the difference
 between that limit and the block's own drop, at the M9 pins of each copy and
 at the same workload.
 
-*Seventh pass*, sign-off run (``build/signoff/vdc-make``), static drop at the
+*Ninth pass*, sign-off run (``build/signoff/vdc-make``), static drop at the
 typical corner and 0.7 V:
 
 ==== ============ ============================= ============================
@@ -146,19 +144,19 @@ VSS  14.0 mV (2%) 7.98 mV (1.14%), at the west  6.0 mV (0.86%)
                   tag memory, (126.3, 163.0) um
 ==== ============ ============================= ============================
 
-*Seventh pass*, the power that the drop was computed with, from the same run at
+*Ninth pass*, the power that the drop was computed with, from the same run at
 the typical corner on the testbench's workload, with ``clk`` at 943 ps and
 ``hclk`` at 2.5 ns:
 
 ========== =========== ===================================================
 one copy   four copies item
 ========== =========== ===================================================
-44.6 mW    178.3 mW    standard cells
-30.9 mW    123.7 mW    SRAM macros, as their typical Liberty views give it
+45.1 mW    180.6 mW    standard cells
+30.9 mW    123.8 mW    SRAM macros, as their typical Liberty views give it
 54.0 mW    216.0 mW    SRAM macros, as the specification assumes (6 mW a
                        data macro, 3 mW a tag macro)
-129.5 mW   518.0 mW    total
-185 mA     740 mA      current at 0.7 V
+130.1 mW   520.4 mW    total
+186 mA     743 mA      current at 0.7 V
 ========== =========== ===================================================
 
 Clocks
@@ -168,7 +166,7 @@ Clocks
 beside it, both on M5. The two clocks are asynchronous to each other, and every
 path between them is bounded inside the block. In scan shift both run at 10 ns.
 
-*Seventh pass*, insertion from the clock pin to the registers and SRAM clock
+*Ninth pass*, insertion from the clock pin to the registers and SRAM clock
 pins, measured without derates by the project's skew check with the hand-off
 parasitics, and the mean arrival at the registers from the sign-off run:
 
@@ -176,14 +174,16 @@ parasitics, and the mean arrival at the registers from the sign-off run:
 clock  corner insertion, earliest to  skew    mean at the
               latest                          registers
 ====== ====== ======================= ======= ================
-clk    SS     310.3 to 378.5 ps       68.2 ps 337.5 ps
-clk    FF     184.7 to 223.8 ps       39.1 ps 195.6 ps
-hclk   SS     79.2 to 86.3 ps         7.1 ps  78.7 ps
-hclk   FF     43.3 to 49.6 ps         6.3 ps  44.5 ps
+clk    SS     321.2 to 391.7 ps       70.5 ps 349.2 ps
+clk    FF     190.4 to 231.5 ps       41.1 ps 200.6 ps
+hclk   SS     79.0 to 86.9 ps         7.9 ps  78.8 ps
+hclk   FF     43.1 to 50.1 ps         7.0 ps  44.6 ps
 ====== ====== ======================= ======= ================
 
-The registers at the ports lie within 24.5 ps (``clk``, 930 registers) and
-3.9 ps (``hclk``, 84 registers) of that mean at SS.
+The registers at the ports lie within 22.9 ps (``clk``, 930 registers) and
+4.4 ps (``hclk``, 84 registers) of that mean at SS. Seven registers inside the
+block get their clock one buffer later than their leaf (the post-route
+stage's later capture clock); they exchange no data with the ports.
 
 The port budgets count from the mean arrival at the block's registers. The
 chip therefore balances each of its registers that exchange data with a copy
@@ -191,7 +191,7 @@ chip therefore balances each of its registers that exchange data with a copy
 copy's clock pin plus the mean insertion, not against the clock pin itself.
 In the chip's clock tree synthesis the ``clk`` and ``hclk`` pins of each copy
 are sinks with the mean insertion as their pin delay. The insertion falls from
-338 ps at SS to 196 ps at FF, and a chip tree of other cells and wires scales
+349 ps at SS to 201 ps at FF, and a chip tree of other cells and wires scales
 differently, so the chip checks setup and hold at both corners. The copies
 exchange no signal with each other and need no balance between them beyond
 what the chip's own logic asks.
@@ -258,13 +258,13 @@ measured with OpenSTA on the hand-off netlist and parasitics, without derates
 and outside any make target. ``flow/trials/scan_en_latency.tcl`` (the same
 kind of measurement, ideal clocks) gave 2.73 ns at SS and 1.92 ns at FF on
 the seventh pass's views, where ``scan_en`` ran through a chain of 22
-buffers, and 479 ps at SS and 314 ps at FF on the eighth pass's, where it has
-a buffer tree (the latest check ends at a lane's clock gate; a scan flop's
+buffers, 479 ps at SS and 314 ps at FF on the eighth pass's, where it has
+a buffer tree, and 457 ps at SS and 292 ps at FF on the ninth pass's (the latest check ends at a lane's clock gate; a scan flop's
 pin may be later by at most the difference of the setup times). The tester
 therefore changes ``scan_en`` at least one shift period before the next
 active edge of either clock.
 
-*Seventh pass*, from ``vdc_scan.def`` (12,777 flops):
+*Ninth pass*, from ``vdc_scan.def`` (12,777 flops), as in the seventh pass:
 
 ======= ========== ======== ==========================================
 clock   flops each output   chains
@@ -343,7 +343,7 @@ The tolerance is 5 ps. It lies below the 8 ps hold uncertainty, the smallest
 margin that the constraints carry, so a model error within it stays smaller
 than any margin the chip's timing of the block relies on.
 
-*Seventh pass*, ``make check-model`` on the hand-off set, worst difference
+*Ninth pass*, ``make check-model`` on the hand-off set, worst difference
 (model less netlist slack, or model less netlist clock-to-output) of each
 figure:
 
@@ -364,12 +364,12 @@ figure:
      - 0.0 ps
      -
    * - late clock-to-output, 485 ports
-     - 1.1 ps
-     - 0.9 ps
-     - ``vo_data[188]``
+     - 1.8 ps
+     - 1.4 ps
+     - ``axi_araddr[18]``
    * - output hold, largest overstatement, not judged
      - 37.7 ps
-     - 19.6 ps
+     - 19.4 ps
      - ``scan_out[4]``
 
 The check passes at both corners. In the fourth pass it failed on the
@@ -405,22 +405,19 @@ The port arcs of the model start or end at registers and pass through no SRAM,
 but the clock insertion inside them shares the tree that drives the SRAM clock
 pins.
 
-Open items of the eighth pass
------------------------------
+Open items of the ninth pass
+----------------------------
 
-These items of the eighth pass concern the chip. The README lists the whole
+These items of the ninth pass concern the chip. The README lists the whole
 state of sign-off.
 
-- Setup misses by 5.5 ps at SS in functional mode on 3 internal endpoints
-  (the reorder queue's head check into its release candidate, and one MSHR
-  register). Every port path, every output path and every hold check
-  passes at every corner; the ``vo_ready`` paths that failed in the seventh
-  pass pass.
-- The project's clock skew check gives 85.0 ps at SS against its 80 ps
-  target. Sign-off's clock checks pass: clock slew 44.6 ps at TT against
-  60 ps, port-register skew 22.6 ps at SS.
-- The clock-layer report (``clock_layers.rpt``) fails, with 70 pieces of
-  clock trunk wire off M6 and M7 away from pins. The reserved-track report
-  passes.
-- Global route overflows by 4,041 edges; detailed routing ends with no
+- Setup misses by 5.0 ps at SS in functional mode on one internal endpoint
+  (``u_mshr.inval_set[1]``, the MSHRs' wake-up register). Every port path,
+  every output path and every hold check passes at every corner, and the
+  timing models match the block within 1.8 ps.
+- The clock-layer report (``clock_layers.rpt``) fails, with 81 pieces of
+  clock trunk wire off M6 and M7 away from pins (44.0 um in all, 60 of them
+  via landings shorter than 0.25 um). The reserved-track report passes, so no
+  block shape lies on a chip track either way.
+- Global route overflows by 3,856 edges; detailed routing ends with no
   marker, and routing, DRC on the judged windows and LVS pass.
