@@ -260,8 +260,8 @@ kind of measurement, ideal clocks) gave 2.73 ns at SS and 1.92 ns at FF on
 the seventh pass's views, where ``scan_en`` ran through a chain of 22
 buffers, 479 ps at SS and 314 ps at FF on the eighth pass's, where it has
 a buffer tree, and 457 ps at SS and 292 ps at FF on the ninth pass's (the
-latest check ends at a lane's clock gate; a scan flop's pin may be later by at most the difference of the setup times). The tester
-therefore changes ``scan_en`` at least one shift period before the next
+latest check ends at a lane's clock gate; a scan flop's pin may be later by
+at most the difference of the setup times). The tester therefore changes ``scan_en`` at least one shift period before the next
 active edge of either clock.
 
 *Ninth pass*, from ``vdc_scan.def`` (12,777 flops), as in the seventh pass:
