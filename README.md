@@ -12,10 +12,10 @@ returns misses out of order. The block is built flat on ASAP7 at 943 ps
 (1.06 GHz, SS corner) from SystemVerilog RTL to GDS with the project's own
 Yosys and OpenROAD scripts.
 
-![layout of the eighth full pass, final database, registers coloured by unit as the legend gives, other cells grey](runs/pass_8.png)
+![layout of the ninth full pass, final database, registers coloured by unit as the legend gives, other cells grey](runs/pass_9.png)
 
-`LANES` is 3. The eighth full pass synthesizes to 86,446 standard cells and
-places 87,171 (96,160 standard cells in sign-off's count of the final
+`LANES` is 3. The ninth full pass synthesizes to 86,446 standard cells and
+places 87,171 (96,153 standard cells in sign-off's count of the final
 database). The planned size is 90,000 cells at three lanes, taken from the
 first synthesis (`runs/synthesis.rst`); it corrected an early estimate of
 about 50,000 placed instances, with no logic added or removed.
@@ -23,41 +23,41 @@ about 50,000 placed instances, with no logic added or removed.
 ## Targets and results
 
 The design is **not signed off**, and release 1.0 has not been made. The
-figures below come from `pass_8`, the eighth full pass (`runs/pass_8.rst`):
-one uninterrupted `make signoff` from a clean clone of commit 028c355, on 12
-threads, in 4 h 7 min. Other runs are named where they are used (see
-`runs/runs.rst`). Commit f68d157 changes the tree stage's wide-leaf cut
-(`flow/cts.tcl`, `runs/place_5.rst`), which no full pass has run yet; the
-other commits after 028c355 change records, documents, the pending list and
-trial scripts outside the flow.
+figures below come from `pass_9`, the ninth full pass (`runs/pass_9.rst`):
+`make signoff` on 12 threads from a clean clone of commit 2f678c2, brought
+to a15b88e before its post-route stage, which ran twice (the first run was
+stopped to change the later capture clock's bound); the stages before it
+have the same scripts in both commits. Its sign-off run says SIGNOFF OPEN:
+27 checks pass and slack is open, on the pending list. Other runs are named
+where they are used (see `runs/runs.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | setup -5.5 ps in functional mode at sign-off, 3 of 26,817 endpoints, 0.011 ns in all (-29.0 ps on 54 in `pass_7`): the queue's head check into its release candidate (two endpoints) and one MSHR register. The `vo_ready` family, 39 of `pass_7`'s misses, passes. TT +117.7 ps, FF +162.3 ps | `pass_8` |
-| core clock by stage | 943 ps | -18.4 ps after placement, -19.9 ps after the tree, -53.9 ps after global route and its repair, -37.1 ps on extracted parasitics, -5.5 ps after the post-route stage | `pass_8` |
-| scan shift | 100 MHz | setup +4.65 ns at SS and hold +3.05 ps at SS in `shift` mode | `pass_8` |
-| hold | 0 ps at FF | +5.15 ps at FF; worst at any corner +3.05 ps (SS), met in both modes | `pass_8` |
-| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | `pass_8` |
-| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.14% at the start of placement (die 279.442 x 176.151 um, 49,224 um2; core 275.346 x 171.990 um) | `pass_8` |
-| size | 90,000 cells planned, at most 135,000 | 86,436 in sign-off's count of the synthesized netlist, 87,171 placed | `pass_8` |
-| signal layers, supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 | `pass_8` |
-| global route overflow | none | 4,041 edges (3,823 before repair; 3,835 in `pass_7`). The fan-out trees' buffers cost about 400 edges (`runs/place_5.rst`). The router's extra iterations reach 0 only by detours that took setup at SS from -44.9 to -443.7 ps in an earlier trial (`runs/route_6.rst`), so the flow does not use them; design review R4 stays open | `pass_8` |
-| detailed route | clean | 0 markers after eight passes (53 min), and 0 after the post-route stage's incremental route; routing 0 violations, 0 shorts, 0 opens of 97,754 signal nets | `pass_8` |
-| reserved M7 tracks | no block shape | report PASS on the final database | `pass_8` |
-| clock wire above leaf buffers | M6 and M7 only | report FAIL: 70 trunk pieces of 348 trunk nets off M6 and M7 away from pins, 56 of them in the lane band (165 in `pass_7`, with the M6 spacing rule that the flow no longer uses) | `pass_8` |
-| core clock skew | 80 ps | own check FAIL: 85.0 ps at SS over 12,700 sinks (50.6 ps at FF passes), the latest sinks behind the buffers of the wide-leaf cut (68.2 ps in `pass_7`); sign-off's port skew 22.6 ps at SS (at most 47.2 ps) | `pass_8` |
-| clock slew | 60 ps at TT | 44.6 ps, 0 of 12,777 clock pins over (75.9 ps in `pass_7`) | `pass_8` |
-| slew, capacitance | Liberty limits | 0 pins over at any corner in either mode (worst slew 304 ps at SS against 320) | `pass_8` |
-| SLVT share | at most 32% | 5.92% (5,696 of 96,160 cells) | `pass_8` |
-| static IR drop | at most 2% per rail | VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag memory | `pass_8` |
-| hit latency | at most 14 cycles | 12 | bench `workload`, `pass_8` |
-| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload`, `pass_8` |
-| testbench, mutants, coverage | signoff bars | bench 16 of 16 items; mutants 100%, control 95% (19 of 20), lines 100%, branches 99.7%. The surviving control mutant 90 is proven equal at the ports from reset by `make check-mutant` (run on 40e4fce with the models' update of 2087ecb, not run again; the RTL has not changed since), under the assumptions in `runs/mutant_equivalence.rst` | `pass_8` |
-| gate-level simulation, equivalence | signoff bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | `pass_8` |
-| DRC, LVS | SIGNOFF PASS | DRC: 0 violations on the 101 of 504 windows that the deck runs; LVS: 7 of 7 items pass | `pass_8` |
-| timing models | within 5 ps of the block (the integration notes' tolerance) | `make check-model` PASS at SS and FF, largest judged difference 1.5 ps | `pass_8` |
-| power | estimate | 130.1 mW at TT on the testbench's workload, 84.9 mW of it in the memories | `pass_8` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: 26 checks pass; slack is open (setup above); clocks fails only because `signoff/pending` still held `pass_7`'s clock-slew row, under which nothing failed. The pending list now holds exactly this pass's misses; a second `signoff run` with it was not made | `pass_8` |
+| core clock at SS, 0.63 V, 100 C | 943 ps | setup -5.0 ps in functional mode at sign-off, 1 of 26,817 endpoints, 0.005 ns in all (-5.5 ps on 3 in `pass_8`): `u_mshr.done_id[1]` into `u_mshr.inval_set[1]`, the MSHRs' wake-up register. TT +114.2 ps, FF +161.5 ps | `pass_9` |
+| core clock by stage | 943 ps | -18.4 ps after placement, -19.9 ps after the tree, -23.7 ps after global route and its repair, -29.3 ps on extracted parasitics, -5.0 ps after the post-route stage (205 cells to SLVT, 7 registers on a later clock) | `pass_9` |
+| scan shift | 100 MHz | setup +4.65 ns at SS and hold +9.0 ps at SS in `shift` mode | `pass_9` |
+| hold | 0 ps at FF | +6.3 ps at FF; worst at any corner +6.3 ps (FF), met in both modes | `pass_9` |
+| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | `pass_9` |
+| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.14% at the start of placement (die 279.442 x 176.151 um, 49,224 um2; core 275.346 x 171.990 um) | `pass_9` |
+| size | 90,000 cells planned, at most 135,000 | 86,436 in sign-off's count of the synthesized netlist, 87,171 placed | `pass_9` |
+| signal layers, supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 | `pass_9` |
+| global route overflow | none | 3,856 edges (3,817 before repair; 4,041 in `pass_8`). The router's extra iterations reach 0 only by detours that took setup at SS from -44.9 to -443.7 ps in an earlier trial (`runs/route_6.rst`), so the flow does not use them; design review R4 stays open | `pass_9` |
+| detailed route | clean | 0 markers after eight passes (43 min), and 0 after the post-route stage's incremental route; routing 0 violations, 0 shorts, 0 opens of 97,747 signal nets | `pass_9` |
+| reserved M7 tracks | no block shape | report PASS on the final database | `pass_9` |
+| clock wire above leaf buffers | M6 and M7 only | report FAIL: 81 trunk pieces of 338 trunk nets off M6 and M7 away from pins, 44.0 um in all, 60 of them via landings under 0.25 um, 57 in the lane band (70 in `pass_8`, the best; 165 in `pass_7`) | `pass_9` |
+| core clock skew | 80 ps | own check PASS: 70.5 ps at SS and 41.1 ps at FF over 12,700 sinks (85.0 ps at SS in `pass_8`); sign-off's port skew 22.9 ps at SS (at most 47.2 ps) | `pass_9` |
+| clock slew | 60 ps at TT | 44.6 ps, 0 of 12,777 clock pins over | `pass_9` |
+| slew, capacitance | Liberty limits | 0 pins over at any corner in either mode (worst slew 303.9 ps at SS against 320) | `pass_9` |
+| SLVT share | at most 32% | 6.16% (5,922 of 96,153 cells) | `pass_9` |
+| static IR drop | at most 2% per rail | VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag memory | `pass_9` |
+| hit latency | at most 14 cycles | 12 | bench `workload`, `pass_9` |
+| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload`, `pass_9` |
+| testbench, mutants, coverage | signoff bars | bench 16 of 16 items; mutants 100%, control 95% (19 of 20), lines 100%, branches 99.7%. The surviving control mutant 90 is proven equal at the ports from reset by `make check-mutant` (run on 40e4fce with the models' update of 2087ecb, not run again; the RTL has not changed since), under the assumptions in `runs/mutant_equivalence.rst` | `pass_9` |
+| gate-level simulation, equivalence | signoff bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | `pass_9` |
+| DRC, LVS | SIGNOFF PASS | DRC: 0 violations on the 101 of 504 windows that the deck runs; LVS: 7 of 7 items pass | `pass_9` |
+| timing models | within 5 ps of the block (the integration notes' tolerance) | `make check-model` PASS at SS and FF, largest judged difference 1.8 ps | `pass_9` |
+| power | estimate | 130.1 mW at TT on the testbench's workload, 84.9 mW of it in the memories | `pass_9` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN in `make signoff`: 27 checks pass; slack is open (setup above) and on the pending list | `pass_9` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen. Later RTL changes need a
 reason from a report, a review or a failing test. Five have been made. Commit
@@ -82,37 +82,36 @@ at freeze is recorded in `runs/pass_1.rst`.
 What is closed: the specification, interface and review documents (R1 to
 R17, each with its test or run), the cache protocol models (`make model`),
 the RTL with its testbench, reference model, mutants (the survivor proven
-equal at the ports) and coverage, and in `pass_8` hold, electrical, clocks
-(slew and port skew), LVS, DRC on the judged windows, routing with no
-marker, IR drop, the reserved tracks, the SLVT share, the outline, scan
-shift through all 16 chains and the timing models' check. The flow runs from
-a clean checkout through synthesis, scan, placement, clock tree, routing,
-the post-route stage, fill, GDS, the hand-off views and a whole `signoff` run
-without a stop.
+equal at the ports) and coverage, and in `pass_9` hold, electrical, clocks
+(slew and port skew), the project's skew check, LVS, DRC on the judged
+windows, routing with no marker, IR drop, the reserved tracks, the SLVT
+share, the outline, scan shift through all 16 chains and the timing models'
+check. The flow runs from a clean checkout through synthesis, scan,
+placement, clock tree, routing, the post-route stage, fill, GDS, the
+hand-off views and a whole `signoff` run without a stop.
 
 What is open, each in `signoff/pending` or the design review:
 
-- **Setup at SS**, -5.5 ps on 3 endpoints (`runs/pass_8.rst`): two from
-  `u_queue.head[18]` through the queue's head check into the release
-  candidate, and one MSHR register. Four RTL changes after freeze, the SLVT
-  plan, the post-route stage and, in `pass_8`, the result register at its
-  pins with fan-out trees on nets of more than 128 loads took the miss from
-  -65 ps (`pass_4`) to -29 ps (`pass_7`) to -5.5 ps. A later capture clock
-  for the three registers (their hold and launched paths leave 18 to 724 ps)
-  was tried on a copy of the repaired database but could not be judged
-  without routing and extracting the changed nets again
-  (`runs/pass_8.rst`).
-- **Clock skew at SS**, own check 85.0 ps against 80 ps. The wide-leaf cut
-  that brought the clock slew at TT from 75.9 to 44.6 ps put its registers
-  one buffer level later than the rest. Since f68d157 the cut keeps the
-  level count; at the tree stage that took the latest arrival from 434.0 to
-  425.8 ps (a memory, as in `pass_7`), and no full pass has run with it.
-- **Clock wire off M6 and M7**, 70 pieces (165 in `pass_7`), most in the
-  lane band where M6 is crowded. The flow no longer puts the M6 spacing rule
-  on the trunks (`runs/clock_layers.rst`, `runs/pass_8.rst`). A clock-first
-  detailed route was tried on an earlier pass's global route and stopped
-  after one 45-minute pass without a result.
-- **Global route overflow**, 4,041 edges, design review R4. Detailed routing
+- **Setup at SS**, -5.0 ps on 1 endpoint, `u_mshr.done_id[1]` into
+  `u_mshr.inval_set[1]` (`runs/pass_9.rst`). Four RTL changes after freeze,
+  the SLVT plan, the post-route stage, the result register at its pins with
+  fan-out trees (`pass_8`) and a later capture clock in the post-route stage
+  (`runs/eco_3.rst`) took the miss from -65 ps on 200 endpoints (`pass_4`)
+  to -29 ps (`pass_7`), -5.5 ps on 3 (`pass_8`) and -5.0 ps on 1. The capture
+  step closed seven of the ninth pass's eight failing registers; it left
+  this one because its hold at FF (14.8 ps) is under the step's 15 ps bound.
+  The class has had more than three well-founded attempts and stays open
+  with this figure. Not tried: an earlier launch clock for `u_mshr.done_id[1]`.
+- **Clock wire off M6 and M7**, 81 pieces (70 in `pass_8`, the best; 165 in
+  `pass_7`), most of them via landings in the lane band where M6 is crowded
+  by long signal runs. Three attempts missed: the trunks laid again without
+  the M6 spacing rule (102 pieces), a full pass without it (70), and fewer
+  signals on M6 in the lane band at global route, which halved their M6
+  guides there but cost 10.6 ps of setup and 557 overflowed edges and was
+  not taken into the flow (`runs/clock_layers.rst`). A clock-first detailed
+  route on an earlier pass's global route was stopped after one 45-minute
+  pass without a result. The class stays open under the three-attempt rule.
+- **Global route overflow**, 3,856 edges, design review R4. Detailed routing
   ends with no marker in spite of it.
 
 ## Sign-off notes
@@ -121,30 +120,29 @@ What is open, each in `signoff/pending` or the design review:
 flat and no timing of a hierarchy is added.
 
 The `signoff` command of this machine (version 1.6d) is the sign-off, and
-only SIGNOFF PASS signs the block off. Its whole run on `pass_8`
-(`runs/pass_8.rst`) passes lock, size, structure, design, bench, crossings,
+only SIGNOFF PASS signs the block off. Its whole run on `pass_9`
+(`runs/pass_9.rst`) passes lock, size, structure, design, bench, crossings,
 equivalence, coverage, gate-level simulation of the final netlist, placement,
 mutants, LVS's items, power, grid, the comparison with the RTL, parasitics,
 macros, corners, electrical, routing, DRC, IR drop, exceptions, constraints,
-sdc and the goals
+sdc, clocks and the goals
 (hit latency 12, 1.0 vertex a lane and cycle, die 49,224 um2). DRC runs on
 101 of the die's 504 windows, as `signoff` draws them, and LVS traces metal
 to the cells' pins (ASAP7 has no LVS deck), with the memories as their LEF
 pins. Power and IR drop rest on the memories' typical views and on the
 memory power that the specification assumes, so both are estimates.
 
-Of the project's own checks on the pass, the four-state reset check, scan
-shift through all 16 chains (12,777 flops), the SLVT share, the outline and
-the timing models pass, and clock skew with the views' extracted parasitics
-fails at SS (85.0 ps against 80 ps). Of the rule reports, the reserved-track
+Of the project's own checks on the pass, all pass: the four-state reset
+check, scan shift through all 16 chains (12,777 flops), clock skew with the
+views' extracted parasitics (70.5 ps at SS, 41.1 ps at FF), the SLVT share,
+the outline and the timing models. Of the rule reports, the reserved-track
 report passes and the clock-layer report fails.
 
-`signoff/pending` held the seventh pass's rows when `pass_8` ran, so its
-verdict is FAIL on the clocks row, under which nothing failed. The file now
-lists exactly the misses of `pass_8` (slack, the clock-layer report and the
-skew check). A second `signoff run` on the same build with it has not been
-made; the seventh pass's second run gave SIGNOFF OPEN in the same situation
-(`runs/pass_7.rst`).
+`signoff/pending` held the eighth pass's rows (slack, the clock-layer
+report, the skew check) when `pass_9` ran, and its verdict is SIGNOFF OPEN:
+all that failed is on that list. The file now lists exactly the misses of
+`pass_9` (slack and the clock-layer report); the skew row is gone, since the
+check passes.
 
 The outline is fixed at the one computed at RTL freeze (die 279.442 x
 176.151 um, 49,224 um2 against a goal of at most 49,250 um2); the floorplan
@@ -199,8 +197,8 @@ are placed. The rule reports go in with the verdict they measured.
 | rule reports | `reserved_tracks.rpt`, `clock_layers.rpt` | `flow/report_reserved_tracks.tcl` and `flow/report_clock_layers.tcl` on the final database |
 
 `make check-model` (also part of `make checks`, about 3 minutes) compares both
-timing models with the flat netlist at their corner. On `pass_8` it passes at
-both corners, with a largest judged difference of 1.5 ps against the 5 ps tolerance
+timing models with the flat netlist at their corner. On `pass_9` it passes at
+both corners, with a largest judged difference of 1.8 ps against the 5 ps tolerance
 (it failed on the fourth pass, for the reason given in `doc/integration.rst`).
 `make signoff` builds the whole set (`make views`) after GDS, so no view needs
 a hand step.
