@@ -149,4 +149,6 @@ cut beside it              -19.9       -0.41       +10.8     302.0 to 425.8 ps (
 
 The same 10 leaves were cut into 32 groups. The flow's latency report uses
 placement parasitics and is not the skew check's figure; the check runs on
-the views of a full pass, and none has run with this cut.
+the views of a full pass. The ninth pass (``pass_9.rst``) ran with this cut:
+the skew check gave 70.5 ps at SS (85.0 ps in the eighth pass, with the cut
+under the leaf buffer) and sign-off's clock slew at TT stayed at 44.6 ps.
