@@ -170,7 +170,8 @@ machine, it passed in 24 minutes, over the 20 minutes that CI aims at (lock
 is N/A in a clone with no lock folder beside it). A dry run of `make -j2 ci`
 on a fresh clone of 40e4fce with 3 threads, beside `pass_7` on 12, passed in
 18 minutes, and one of a29fccc (empty HOME, 3 threads, beside `pass_8` on 12)
-in 25 minutes.
+in 25 minutes. `.ci/run` on a fresh clone of de9fbad with an empty HOME and
+8 threads, with nothing else running, passed in 20 min 44 s.
 
 Tools needed: the machine's `signoff` command (the sign-off, configured in
 `signoff/vdc.toml` with the specification's limits in
