@@ -857,8 +857,10 @@ placement or the clock tree.
 
 After the swaps, a register that still fails setup at SS gets its clock one
 buffer later: a BUFx4, the smallest buffer of the tree, between its leaf net
-and its clock pin. This is done only where hold at FF into the register is
-above 15 ps, the paths that it launches have more than 25 ps of setup slack
+and its clock pin. This is done only where hold at FF into the failing pin is
+above 15 ps (hold into the register's scan input and scan enable is left to
+the hold repair, whose buffer goes on that pin's net, off the failing path),
+the paths that it launches have more than 25 ps of setup slack
 at SS, its clock at SS with 30 ps added stays within the 80 ps skew target of
 the earliest sink of its clock (on the timing session's derated arrivals,
 which spread 5% wider than the skew check's), and its leaf keeps another

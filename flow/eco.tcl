@@ -395,9 +395,13 @@ set slvt_cells [swap_failing_paths slow 30 10]
 # a BUFx4, the smallest buffer of the tree, between its leaf net and its clock pin, shared by
 # the failing registers of one leaf. This is done only where it cannot cost a check that
 # passes:
-# - hold at FF into the register is above 15 ps, about 1.5 times the buffer's delay at FF
-#   (the flow's timing mode times the functional and the shift paths together, so this takes
-#   in the scan input; the hold repair below then runs on the result as on every endpoint);
+# - hold at FF into the failing pin is above 15 ps, about 1.5 times the buffer's delay at
+#   FF. Hold into the register's other pins (its scan input and scan enable) is left to the
+#   hold repair below, as on every endpoint: its buffer goes on the net of that pin, which
+#   is not on the failing path. The first version took the worst hold into any pin of the
+#   register, and left the ninth pass's last endpoint, u_mshr.inval_set[1] (-5.0 ps), for
+#   14.4 ps of hold at FF on its scan input from u_mshr.first_pick[6]; hold into its data
+#   pin was 68.9 ps there;
 # - every path that the register launches has more than 25 ps of setup slack at SS, about
 #   the buffer's delay there;
 # - the register's clock at SS, 30 ps later (the buffer gave 26 ps at SS on the eighth
@@ -488,7 +492,8 @@ proc delay_capture_clocks {} {
     }
     set arrival [arrival_at $clock_pin]
     set clock_name [dict get $clock_of [get_full_name $clock_pin]]
-    set hold [worst_path_slack -path_delay min -corner fast -to $cell]
+    set hold [worst_path_slack -path_delay min -corner fast -to $pin]
+    set hold_other [worst_path_slack -path_delay min -corner fast -to $cell]
     set launched [worst_path_slack -path_delay max -corner slow -from $cell]
     set others 0
     foreach iterm [$leaf getITerms] {
@@ -499,8 +504,8 @@ proc delay_capture_clocks {} {
     set ok [expr {$arrival ne "" && $clock_name ne "" && $hold > $hold_room &&
                   $launched > $launch_room && $others > 0 &&
                   $arrival + $arrival_room <= [dict get $earliest $clock_name] + $skew_limit}]
-    lappend report [format "%s: setup %.1f ps, hold FF %.1f ps, launched %.1f ps, clock %s ps, earliest %s, latest %s ps: %s" \
-      $pin_name $setup $hold $launched \
+    lappend report [format "%s: setup %.1f ps, hold FF %.1f ps (any pin %.1f ps), launched %.1f ps, clock %s ps, earliest %s, latest %s ps: %s" \
+      $pin_name $setup $hold $hold_other $launched \
       [expr {$arrival eq "" ? "none" : [format %.1f $arrival]}] [format %.1f [dict get $earliest $clock_name]] [format %.1f [dict get $latest $clock_name]] \
       [expr {$ok ? "later clock" : "left"}]]
     if {$ok} {
