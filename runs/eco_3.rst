@@ -143,3 +143,58 @@ less, so the repair would put a hold buffer on its data pin, through which
 the failing path also runs. Not tried: an earlier launch clock for its
 start register ``u_mshr.done_id[1]`` (one level up its tree), which the
 launch register's own hold and capture paths would have to allow.
+
+Hold judged on the failing pin
+------------------------------
+
+The sentence above about a hold buffer on the data pin was wrong. A timing
+session on the ninth pass's post-route database with its extracted
+parasitics (the flow's constraints, both corners) gave the hold at FF into
+each pin of ``u_mshr.inval_set[1]``::
+
+   hold FF to D: 68.852493 from u_mshr.set[6][1]$_DFFE_PP_/QN
+   hold FF to SI: 14.387589 from u_mshr.first_pick[6]$_SDFF_PN0_/QN
+   hold FF to SE: 204.759460 from scan_en
+
+The 14.8 ps that the step read was the scan input's, from the previous
+register of its chain. A hold buffer for that path goes on the scan net
+between ``u_mshr.first_pick[6]`` and this register's scan input, which the
+failing path (into the data pin) does not use. Commit 86c6d09 judges the
+hold bound on the failing pin only and leaves the register's other pins to
+the hold repair, as on every endpoint; the report line gives both figures.
+
+Trial of 86c6d09 on a copy of the ninth pass's routed database and
+parasitics (``5_route.odb``, ``5_route.spef``), the stage's repair and route
+sessions on 3 threads (06:14 to 07:21, beside the release run on 12), then
+an extraction and the timing session of the earlier trials::
+
+   capture clock: u_mshr.inval_set[1]$_DFF_P_/D: setup -5.1 ps, hold FF 68.9 ps (any pin 14.8 ps), launched 151.7 ps, clock 370.2 ps, earliest 337.2, latest 408.2 ps: later clock
+   capture clock: capture_clkbuf_2 on clknet_leaf_572_clk_regs: 2 registers
+   [INFO RSZ-0046] Found 5 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -12.791 | -12.791 | u_queue.rel_slot[14]$_DFFE_PP_/SI
+       final |       0 |       5 |            0 |    +0.0% |   6.326 |   0.000 | u_crossbar.lane_line[119]$_DFF_P_/SI
+   eco: 43 nets to route, ...
+   [INFO DRT-0199]   Number of violations = 0.
+   setup slow wns 0.76 tns 0.00; hold fast wns 6.33; hold slow wns 10.68
+   clk arrival (derated) 337.233032 .. 411.276703
+
+The other seven registers were judged as in the ninth pass.
+``u_mshr.inval_set[1]`` now shares ``capture_clkbuf_2`` with
+``u_mshr.inval_set[5]``. The hold repair made the same five buffers as in
+the ninth pass.
+
+=============================== ================= =================
+figure (extracted)              ninth pass        trial of 86c6d09
+=============================== ================= =================
+setup at SS, worst              -4.99 ps          +0.76 ps
+setup at SS, total              -0.005 ns         0
+hold at FF, worst               +6.33 ps          +6.33 ps
+hold at SS, worst (flow mode)   +10.68 ps         +10.68 ps
+``clk`` arrivals at SS, derated 337.2 to 411.3 ps 337.2 to 411.3 ps
+=============================== ================= =================
+
+The worst setup endpoint is now ``u_request.group_line[101]`` (+0.76 ps),
+and the latest sink (``u_queue.candidate_info[64]``, already on a later
+clock) is unchanged, so the skew does not grow. The trial ran on 3 threads;
+the release run takes the step on 12 threads from its own routed database,
+and its sign-off is the judgement.

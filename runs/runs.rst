@@ -112,4 +112,5 @@ pass_9    2f678c2  global route    -24  -0.25  +9.9 3,856    n/a n/a    after re
 pass_9    2f678c2  detailed route  n/a  n/a    n/a  3,856    0   n/a    eight passes in 43 min on 12 threads, pass_9.rst
 pass_9    7fbc29b  post-route rep. -5.7 n/a    +6.3 n/a      0   n/a    extracted -29.3 before; 205 cells to SLVT, 7 registers on a later clock; route 0 markers, eco_3.rst
 pass_9    a15b88e  sign-off        -5.0 -0.005 +6.3 3,856    0   25,293 SIGNOFF OPEN (27 pass, slack open: 1 endpoint), own checks all pass (skew 70.5), clock layers 81, pass_9.rst
+eco3b     86c6d09  post-route rep. +0.8 0      +6.3 n/a      0   n/a    pass_9's routed database, 3 threads: hold bound on the failing pin, 8 registers on a later clock, eco_3.rst
 ========= ======== =============== ==== ====== ==== ======== === ====== ==========================================================
