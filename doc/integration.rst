@@ -9,13 +9,13 @@ to the register fabric on the south edge. ``make views`` writes the files of a
 copy into ``build/vdc/views/`` from the final database, and the README lists
 them (section Hand-off views).
 
-The block is not signed off. Figures that depend on a run are collected in
-tables marked *ninth pass*. They come from the ninth full pass
-(``runs/pass_9.rst``, ``make signoff`` from commit 2f678c2, with the
-post-route stage of a15b88e), from its sign-off output, or from the hand-off
-set that ``make views`` wrote from that pass's final database, as each table
-says. The open items of the ninth pass that reach the chip are listed at the
-end.
+Figures that depend on a run are collected in tables marked *release run*.
+They come from the release run of release 1.0 (``runs/release_1.rst``,
+``make signoff`` from a clean clone of commit 045e1af, whose stage inputs are
+those of release 1.0, commit 079ba67), from its sign-off output, or from the
+hand-off set that ``make views`` wrote from that run's final database, as
+each table says. The README gives the state of sign-off; the open items that
+reach the chip are listed at the end.
 
 Outline
 -------
@@ -49,9 +49,9 @@ apart, so each interface takes a short stretch of its edge, and the chip must
 fan its wires out from there. Pins are placed in every run, so their positions
 are taken from the LEF of the pass that is delivered. Edges and layers stay.
 
-*Ninth pass*, from the LEF abstract written from its final database by
+*Release run*, from the LEF abstract written from its final database by
 ``flow/trials/pin_table.py`` (the same edges, layers and positions as in the
-fourth and seventh passes):
+fourth, seventh and ninth passes):
 
 =================== ===== ===== ====== ================ ======================
 interface           ports edge  layer  pins             centres along the edge
@@ -97,7 +97,8 @@ die. No wire, via, pin, supply strap, fill or cell shape of the block touches
 one of them. The reserved-track report of the final database
 (``reserved_tracks.rpt``) counts each of these kinds and passes only at zero,
 and the abstract view stops when an M7 shape of the LEF reaches a reserved
-track. Both passed in the ninth pass, as in the fourth and seventh.
+track. Both passed in the release run, as in the fourth, seventh and ninth
+passes.
 
 The block's own M7 shapes lie on the two tracks between, at x = 0.080 and
 0.144 + 0.192 *n* um. The flow gives them the minimum width of 0.032 um, with
@@ -132,7 +133,7 @@ of the chip's grid add, so the chip's grid may drop at most the difference
 between that limit and the block's own drop, at the M9 pins of each copy and
 at the same workload.
 
-*Ninth pass*, sign-off run (``build/signoff/vdc-make``), static drop at the
+*Release run*, sign-off run (``build/signoff/vdc-make``), static drop at the
 typical corner and 0.7 V:
 
 ==== ============ ============================= ============================
@@ -144,7 +145,7 @@ VSS  14.0 mV (2%) 7.98 mV (1.14%), at the west  6.0 mV (0.86%)
                   tag memory, (126.3, 163.0) um
 ==== ============ ============================= ============================
 
-*Ninth pass*, the power that the drop was computed with, from the same run at
+*Release run*, the power that the drop was computed with, from the same run at
 the typical corner on the testbench's workload, with ``clk`` at 943 ps and
 ``hclk`` at 2.5 ns:
 
@@ -166,7 +167,7 @@ Clocks
 beside it, both on M5. The two clocks are asynchronous to each other, and every
 path between them is bounded inside the block. In scan shift both run at 10 ns.
 
-*Ninth pass*, insertion from the clock pin to the registers and SRAM clock
+*Release run*, insertion from the clock pin to the registers and SRAM clock
 pins, measured without derates by the project's skew check with the hand-off
 parasitics, and the mean arrival at the registers from the sign-off run:
 
@@ -181,7 +182,7 @@ hclk   FF     43.1 to 50.1 ps         7.0 ps  44.6 ps
 ====== ====== ======================= ======= ================
 
 The registers at the ports lie within 22.9 ps (``clk``, 930 registers) and
-4.4 ps (``hclk``, 84 registers) of that mean at SS. Seven registers inside the
+4.4 ps (``hclk``, 84 registers) of that mean at SS. Eight registers inside the
 block get their clock one buffer later than their leaf (the post-route
 stage's later capture clock); they exchange no data with the ports.
 
@@ -259,12 +260,14 @@ and outside any make target. ``flow/trials/scan_en_latency.tcl`` (the same
 kind of measurement, ideal clocks) gave 2.73 ns at SS and 1.92 ns at FF on
 the seventh pass's views, where ``scan_en`` ran through a chain of 22
 buffers, 479 ps at SS and 314 ps at FF on the eighth pass's, where it has
-a buffer tree, and 457 ps at SS and 292 ps at FF on the ninth pass's (the
+a buffer tree, and 457 ps at SS and 292 ps at FF on the ninth pass's and
+the release run's (the
 latest check ends at a lane's clock gate; a scan flop's pin may be later by
 at most the difference of the setup times). The tester therefore changes ``scan_en`` at least one shift period before the next
 active edge of either clock.
 
-*Ninth pass*, from ``vdc_scan.def`` (12,777 flops), as in the seventh pass:
+*Release run*, from ``vdc_scan.def`` (12,777 flops), as in the seventh and
+ninth passes:
 
 ======= ========== ======== ==========================================
 clock   flops each output   chains
@@ -343,7 +346,7 @@ The tolerance is 5 ps. It lies below the 8 ps hold uncertainty, the smallest
 margin that the constraints carry, so a model error within it stays smaller
 than any margin the chip's timing of the block relies on.
 
-*Ninth pass*, ``make check-model`` on the hand-off set, worst difference
+*Release run*, ``make check-model`` on the hand-off set, worst difference
 (model less netlist slack, or model less netlist clock-to-output) of each
 figure:
 
@@ -405,16 +408,16 @@ The port arcs of the model start or end at registers and pass through no SRAM,
 but the clock insertion inside them shares the tree that drives the SRAM clock
 pins.
 
-Open items of the ninth pass
-----------------------------
+Open items of release 1.0
+-------------------------
 
-These items of the ninth pass concern the chip. The README lists the whole
+These items of the release run concern the chip. The README lists the whole
 state of sign-off.
 
-- Setup misses by 5.0 ps at SS in functional mode on one internal endpoint
-  (``u_mshr.inval_set[1]``, the MSHRs' wake-up register). Every port path,
-  every output path and every hold check passes at every corner, and the
-  timing models match the block within 1.8 ps.
+- Setup at SS in functional mode holds by +0.76 ps on the worst internal
+  endpoint (``u_request.group_line[101]``). Every port path, every output
+  path and every hold check passes at every corner, and the timing models
+  match the block within 1.8 ps.
 - The clock-layer report (``clock_layers.rpt``) fails, with 81 pieces of
   clock trunk wire off M6 and M7 away from pins (44.0 um in all, 60 of them
   via landings shorter than 0.25 um). The reserved-track report passes, so no

@@ -7,7 +7,7 @@ vdc,bench_hit_latency_cycles,12
 vdc,bench_hit_start_ns,1253
 vdc,bench_hit_vertices,3600
 vdc,bench_lanes,3
-vdc,cell_area_um2,13168.8
+vdc,cell_area_um2,13168.9
 vdc,core_area_um2,47356.8
 vdc,die_area_um2,49224
 vdc,excepted_endpoints,2520
@@ -17,7 +17,7 @@ vdc,hold_slack_ns,0.006327
 vdc,max_delays_ns,10.943
 vdc,period_ns,0.943
 vdc,power_mw,130.088
-vdc,setup_slack_ns,-0.004986
+vdc,setup_slack_ns,0.000763
 vdc,synth_cells,86436
 vdc,timed_endpoints,54609
 vdc,wire_length_um,884052

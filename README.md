@@ -12,52 +12,55 @@ returns misses out of order. The block is built flat on ASAP7 at 943 ps
 (1.06 GHz, SS corner) from SystemVerilog RTL to GDS with the project's own
 Yosys and OpenROAD scripts.
 
-![layout of the ninth full pass, final database, registers coloured by unit as the legend gives, other cells grey](runs/pass_9.png)
+![layout of the release run's final database, registers coloured by unit as the legend gives, other cells grey](runs/release_1.png)
 
-`LANES` is 3. The ninth full pass synthesizes to 86,446 standard cells and
-places 87,171 (96,153 standard cells in sign-off's count of the final
+`LANES` is 3. The release run synthesizes to 86,446 standard cells and
+places 87,171 (96,154 standard cells in sign-off's count of the final
 database). The planned size is 90,000 cells at three lanes, taken from the
 first synthesis (`runs/synthesis.rst`); it corrected an early estimate of
 about 50,000 placed instances, with no logic added or removed.
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made. The
-figures below come from `pass_9`, the ninth full pass (`runs/pass_9.rst`):
-`make signoff` on 12 threads from a clean clone of commit 2f678c2, brought
-to a15b88e before its post-route stage, which ran twice (the first run was
-stopped to change the later capture clock's bound); the stages before it
-have the same scripts in both commits. Its sign-off run says SIGNOFF OPEN:
-27 checks pass and slack is open, on the pending list. Other runs are named
-where they are used (see `runs/runs.rst`).
+`signoff run signoff/vdc.toml --release` on the release run's build says
+**SIGNOFF PASS** (29 checks pass, 5 not applicable), and release 1.0 is
+made. The project's clock-layer rule report still fails and global route
+still overflows; both stay open (below). The figures below come from
+`release_1`, the release run (`runs/release_1.rst`): `make signoff` on 12
+threads from a clean clone of commit 045e1af into an empty build folder,
+then `signoff run signoff/vdc.toml --release` on its build from commit
+079ba67, which differs from 045e1af only in `signoff/pending`. The sign-off
+inside `make signoff` said SIGNOFF FAIL on one item only: the pending row for
+setup slack, under which nothing failed any more (every timing item passed).
+Other runs are named where they are used (see `runs/runs.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | setup -5.0 ps in functional mode at sign-off, 1 of 26,817 endpoints, 0.005 ns in all (-5.5 ps on 3 in `pass_8`): `u_mshr.done_id[1]` into `u_mshr.inval_set[1]`, the MSHRs' wake-up register. TT +114.2 ps, FF +161.5 ps | `pass_9` |
-| core clock by stage | 943 ps | -18.4 ps after placement, -19.9 ps after the tree, -23.7 ps after global route and its repair, -29.3 ps on extracted parasitics, -5.0 ps after the post-route stage (205 cells to SLVT, 7 registers on a later clock) | `pass_9` |
-| scan shift | 100 MHz | setup +4.65 ns at SS and hold +9.0 ps at SS in `shift` mode | `pass_9` |
-| hold | 0 ps at FF | +6.3 ps at FF; worst at any corner +6.3 ps (FF), met in both modes | `pass_9` |
-| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | `pass_9` |
-| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.14% at the start of placement (die 279.442 x 176.151 um, 49,224 um2; core 275.346 x 171.990 um) | `pass_9` |
-| size | 90,000 cells planned, at most 135,000 | 86,436 in sign-off's count of the synthesized netlist, 87,171 placed | `pass_9` |
-| signal layers, supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 | `pass_9` |
-| global route overflow | none | 3,856 edges (3,817 before repair; 4,041 in `pass_8`). The router's extra iterations reach 0 only by detours that took setup at SS from -44.9 to -443.7 ps in an earlier trial (`runs/route_6.rst`), so the flow does not use them; design review R4 stays open | `pass_9` |
-| detailed route | clean | 0 markers after eight passes (43 min), and 0 after the post-route stage's incremental route; routing 0 violations, 0 shorts, 0 opens of 97,747 signal nets | `pass_9` |
-| reserved M7 tracks | no block shape | report PASS on the final database | `pass_9` |
-| clock wire above leaf buffers | M6 and M7 only | report FAIL: 81 trunk pieces of 338 trunk nets off M6 and M7 away from pins, 44.0 um in all, 60 of them via landings under 0.25 um, 57 in the lane band (70 in `pass_8`, the best; 165 in `pass_7`) | `pass_9` |
-| core clock skew | 80 ps | own check PASS: 70.5 ps at SS and 41.1 ps at FF over 12,700 sinks (85.0 ps at SS in `pass_8`); sign-off's port skew 22.9 ps at SS (at most 47.2 ps) | `pass_9` |
-| clock slew | 60 ps at TT | 44.6 ps, 0 of 12,777 clock pins over | `pass_9` |
-| slew, capacitance | Liberty limits | 0 pins over at any corner in either mode (worst slew 303.9 ps at SS against 320) | `pass_9` |
-| SLVT share | at most 32% | 6.16% (5,922 of 96,153 cells) | `pass_9` |
-| static IR drop | at most 2% per rail | VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag memory | `pass_9` |
-| hit latency | at most 14 cycles | 12 | bench `workload`, `pass_9` |
-| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload`, `pass_9` |
-| testbench, mutants, coverage | signoff bars | bench 16 of 16 items; mutants 100%, control 95% (19 of 20), lines 100%, branches 99.7%. The surviving control mutant 90 is proven equal at the ports from reset by `make check-mutant` (run on 40e4fce with the models' update of 2087ecb, not run again; the RTL has not changed since), under the assumptions in `runs/mutant_equivalence.rst` | `pass_9` |
-| gate-level simulation, equivalence | signoff bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | `pass_9` |
-| DRC, LVS | SIGNOFF PASS | DRC: 0 violations on the 101 of 504 windows that the deck runs; LVS: 7 of 7 items pass | `pass_9` |
-| timing models | within 5 ps of the block (the integration notes' tolerance) | `make check-model` PASS at SS and FF, largest judged difference 1.8 ps | `pass_9` |
-| power | estimate | 130.1 mW at TT on the testbench's workload, 84.9 mW of it in the memories | `pass_9` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN in `make signoff`: 27 checks pass; slack is open (setup above) and on the pending list | `pass_9` |
+| core clock at SS, 0.63 V, 100 C | 943 ps | setup +0.76 ps in functional mode at sign-off, no endpoint failing (worst `u_request.group_line[101]`; -5.0 ps on 1 endpoint in `pass_9`). TT +114.2 ps, FF +161.3 ps | `release_1` |
+| core clock by stage | 943 ps | -18.4 ps after placement, -19.9 ps after the tree, -23.7 ps after global route and its repair, -29.3 ps on extracted parasitics, +0.8 ps after the post-route stage (205 cells to SLVT, 8 registers on a later clock) | `release_1` |
+| scan shift | 100 MHz | setup +4.65 ns at SS and hold +9.0 ps at SS in `shift` mode | `release_1` |
+| hold | 0 ps at FF | +6.3 ps at FF; worst at any corner +6.3 ps (FF), met in both modes | `release_1` |
+| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | constraints pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | `release_1` |
+| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | 1.601, 48.14% at the start of placement (die 279.442 x 176.151 um, 49,224 um2; core 275.346 x 171.990 um) | `release_1` |
+| size | 90,000 cells planned, at most 135,000 | 86,436 in sign-off's count of the synthesized netlist, 87,171 placed | `release_1` |
+| signal layers, supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 | `release_1` |
+| global route overflow | none | 3,856 edges (3,817 before repair). The router's extra iterations reach 0 only by detours that took setup at SS from -44.9 to -443.7 ps in an earlier trial (`runs/route_6.rst`), so the flow does not use them; design review R4 stays open | `release_1` |
+| detailed route | clean | 0 markers after 49 min, and 0 after the post-route stage's incremental route of 43 nets; routing 0 violations, 0 shorts, 0 opens of 97,748 signal nets | `release_1` |
+| reserved M7 tracks | no block shape | report PASS on the final database | `release_1` |
+| clock wire above leaf buffers | M6 and M7 only | report FAIL: 81 trunk pieces of 338 trunk nets off M6 and M7 away from pins, 44.0 um in all, 60 of them via landings under 0.25 um, 58 in the lane trees (70 in `pass_8`, the best) | `release_1` |
+| core clock skew | 80 ps | own check PASS: 70.5 ps at SS and 41.1 ps at FF over 12,700 sinks; sign-off's port skew 22.9 ps at SS (at most 47.2 ps) | `release_1` |
+| clock slew | 60 ps at TT | 44.6 ps, 0 of 12,777 clock pins over | `release_1` |
+| slew, capacitance | Liberty limits | 0 pins over at any corner in either mode (worst slew 303.9 ps at SS against 320) | `release_1` |
+| SLVT share | at most 32% | 6.16% (5,922 of 96,154 cells) | `release_1` |
+| static IR drop | at most 2% per rail | VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag memory | `release_1` |
+| hit latency | at most 14 cycles | 12 | bench `workload`, `release_1` |
+| hit throughput | LANES vertices a cycle | 3,600 vertices in 1,200 cycles at 3 lanes | bench `workload`, `release_1` |
+| testbench, mutants, coverage | signoff bars | bench 16 of 16 items; mutants 100%, control 95% (19 of 20), lines 100%, branches 99.7%. The surviving control mutant 90 is proven equal at the ports from reset by `make check-mutant` (run on 40e4fce with the models' update of 2087ecb, not run again; the RTL has not changed since), under the assumptions in `runs/mutant_equivalence.rst` | `release_1` |
+| gate-level simulation, equivalence | signoff bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | `release_1` |
+| DRC, LVS | SIGNOFF PASS | DRC: 0 violations on the 101 of 504 windows that the deck runs; LVS: 7 of 7 items pass | `release_1` |
+| timing models | within 5 ps of the block (the integration notes' tolerance) | `make check-model` PASS at SS and FF, largest judged difference 1.8 ps | `release_1` |
+| power | estimate | 130.1 mW at TT on the testbench's workload, 84.9 mW of it in the memories | `release_1` |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (29 pass; frozen, antenna, rebuilt, levels, faults not applicable); in `make signoff` SIGNOFF FAIL only on the stale slack row of `signoff/pending` | `release_1` |
 
 RTL freeze: the RTL of commit f5259e4 is frozen. Later RTL changes need a
 reason from a report, a review or a failing test. Five have been made. Commit
@@ -82,26 +85,25 @@ at freeze is recorded in `runs/pass_1.rst`.
 What is closed: the specification, interface and review documents (R1 to
 R17, each with its test or run), the cache protocol models (`make model`),
 the RTL with its testbench, reference model, mutants (the survivor proven
-equal at the ports) and coverage, and in `pass_9` hold, electrical, clocks
-(slew and port skew), the project's skew check, LVS, DRC on the judged
-windows, routing with no marker, IR drop, the reserved tracks, the SLVT
-share, the outline, scan shift through all 16 chains and the timing models'
-check. The flow runs from a clean checkout through synthesis, scan,
-placement, clock tree, routing, the post-route stage, fill, GDS, the
-hand-off views and a whole `signoff` run without a stop.
+equal at the ports) and coverage, and in `release_1` setup and hold at every
+corner in both modes, electrical, clocks (slew and port skew), the project's
+skew check, LVS, DRC on the judged windows, routing with no marker, IR drop,
+the reserved tracks, the SLVT share, the outline, scan shift through all 16
+chains and the timing models' check. The flow runs from a clean checkout
+through synthesis, scan, placement, clock tree, routing, the post-route
+stage, fill, GDS, the hand-off views and a whole `signoff` run without a
+stop.
+
+Setup at SS, open until the release run, closed with a thin margin
+(+0.76 ps): four RTL changes after freeze, the SLVT plan, the post-route
+stage, the result register at its pins with fan-out trees (`pass_8`) and a
+later capture clock in the post-route stage (`runs/eco_3.rst`) took the
+miss from -65 ps on 200 endpoints (`pass_4`) to -29 ps (`pass_7`), -5.5 ps
+on 3 (`pass_8`), -5.0 ps on 1 (`pass_9`) and then to none, once the capture
+step judged its hold bound on the failing pin only (commit 86c6d09).
 
 What is open, each in `signoff/pending` or the design review:
 
-- **Setup at SS**, -5.0 ps on 1 endpoint, `u_mshr.done_id[1]` into
-  `u_mshr.inval_set[1]` (`runs/pass_9.rst`). Four RTL changes after freeze,
-  the SLVT plan, the post-route stage, the result register at its pins with
-  fan-out trees (`pass_8`) and a later capture clock in the post-route stage
-  (`runs/eco_3.rst`) took the miss from -65 ps on 200 endpoints (`pass_4`)
-  to -29 ps (`pass_7`), -5.5 ps on 3 (`pass_8`) and -5.0 ps on 1. The capture
-  step closed seven of the ninth pass's eight failing registers; it left
-  this one because its hold at FF (14.8 ps) is under the step's 15 ps bound.
-  The class has had more than three well-founded attempts and stays open
-  with this figure. Not tried: an earlier launch clock for `u_mshr.done_id[1]`.
 - **Clock wire off M6 and M7**, 81 pieces (70 in `pass_8`, the best; 165 in
   `pass_7`), most of them via landings in the lane band where M6 is crowded
   by long signal runs. Three attempts missed: the trunks laid again without
@@ -114,35 +116,87 @@ What is open, each in `signoff/pending` or the design review:
 - **Global route overflow**, 3,856 edges, design review R4. Detailed routing
   ends with no marker in spite of it.
 
+## Release 1.0
+
+Release 1.0 is commit 079ba67. Its build is that of the release run
+`release_1` (`runs/release_1.rst`): `make signoff` from a clean clone of
+045e1af into an empty build folder, whose stage inputs are those of 079ba67
+(the two commits differ only in `signoff/pending`), and `signoff run
+signoff/vdc.toml --release` on that build from 079ba67, which says
+SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, levels and faults
+not applicable), from 14:12 to 15:07.
+
+Delivered, all built by `make signoff` (which runs `make views` after GDS)
+from the final database into `build/vdc/views/`, none committed:
+
+- `vdc.gds`, the layout, streamed by `flow/stream_gds.py` from the final DEF;
+- `vdc.lef`, the abstract, by `write_abstract_lef`, with every reserved M7
+  track left open and checked so by the reserved-track report;
+- `vdc.v`, the final netlist without physical cells (`write_verilog
+  -remove_cells`);
+- `vdc_func.sdc` and `vdc_shift.sdc`, the constraints of both modes as read on
+  the final database (`write_sdc`);
+- `vdc_slow.spef` and `vdc_fast.spef`, OpenRCX extraction, one session a
+  corner;
+- `vdc_slow.lib` and `vdc_fast.lib`, timing models by `write_timing_model`,
+  one session a corner, from the functional SDC without `set_driving_cell`,
+  checked against the flat netlist by `make check-model` (1.8 ps at most,
+  tolerance 5 ps);
+- `vdc_scan.def`, the 16 scan chains as DEF SCANCHAINS, walked through
+  `vdc.v` cell for cell;
+- `reserved_tracks.rpt` (PASS) and `clock_layers.rpt` (FAIL), the rule
+  reports of the final database.
+
+`doc/integration.rst` is the integration note for the chip team.
+
+Open in release 1.0, with reason and best figure:
+
+- the clock-layer rule report fails: 81 pieces of clock trunk wire (44.0 um)
+  off M6 and M7 away from pins, best 70 in `pass_8`; three attempts missed
+  (`runs/clock_layers.rst`);
+- global route overflow, 3,856 edges (design review R4); detailed routing,
+  DRC on the judged windows and LVS are clean in spite of it;
+- setup at SS holds by +0.76 ps only, so any change before the post-route
+  stage needs a new full pass and sign-off;
+- power, IR drop and every path through an SRAM rest on the memories'
+  typical views and are estimates.
+
 ## Sign-off notes
 
 `vdc` is one flat level, so the timing that `signoff` reports is already
 flat and no timing of a hierarchy is added.
 
 The `signoff` command of this machine (version 1.6d) is the sign-off, and
-only SIGNOFF PASS signs the block off. Its whole run on `pass_9`
-(`runs/pass_9.rst`) passes lock, size, structure, design, bench, crossings,
-equivalence, coverage, gate-level simulation of the final netlist, placement,
-mutants, LVS's items, power, grid, the comparison with the RTL, parasitics,
-macros, corners, electrical, routing, DRC, IR drop, exceptions, constraints,
-sdc, clocks and the goals
-(hit latency 12, 1.0 vertex a lane and cycle, die 49,224 um2). DRC runs on
-101 of the die's 504 windows, as `signoff` draws them, and LVS traces metal
-to the cells' pins (ASAP7 has no LVS deck), with the memories as their LEF
-pins. Power and IR drop rest on the memories' typical views and on the
-memory power that the specification assumes, so both are estimates.
+only SIGNOFF PASS signs the block off. Its whole run in `make signoff` of
+`release_1` (`runs/release_1.rst`) passes lock, size, structure, design,
+bench, crossings, equivalence, coverage, gate-level simulation of the final
+netlist, placement, mutants, LVS's items, power, grid, the comparison with
+the RTL, parasitics, macros, corners, electrical, routing, DRC, IR drop,
+exceptions, constraints, sdc, clocks and the goals (hit latency 12, 1.0
+vertex a lane and cycle, die 49,224 um2), and every timing item of slack.
+Its verdict is SIGNOFF FAIL on one item: `signoff/pending` still held the
+ninth pass's slack row, under which nothing failed, and a pending row with
+nothing under it must be removed. DRC runs on 101 of the die's 504 windows,
+as `signoff` draws them, and LVS traces metal to the cells' pins (ASAP7 has
+no LVS deck), with the memories as their LEF pins. Power and IR drop rest on
+the memories' typical views and on the memory power that the specification
+assumes, so both are estimates.
 
-Of the project's own checks on the pass, all pass: the four-state reset
+`signoff run signoff/vdc.toml --release` on the same build from commit
+079ba67 (pending list: the project's clock-layer row only) says SIGNOFF
+PASS: 29 checks pass, slack 42 of 42 and clocks 16 of 16 among them. This
+is the block's sign-off. The clock-layer rule report is the project's, not
+the command's, and stays open.
+
+Of the project's own checks on the run, all pass: the four-state reset
 check, scan shift through all 16 chains (12,777 flops), clock skew with the
 views' extracted parasitics (70.5 ps at SS, 41.1 ps at FF), the SLVT share,
 the outline and the timing models. Of the rule reports, the reserved-track
 report passes and the clock-layer report fails.
 
-`signoff/pending` held the eighth pass's rows (slack, the clock-layer
-report, the skew check) when `pass_9` ran, and its verdict is SIGNOFF OPEN:
-all that failed is on that list. The file now lists exactly the misses of
-`pass_9` (slack and the clock-layer report); the skew row is gone, since the
-check passes.
+`signoff/pending` now holds one row, the project's own for the clock-layer
+report; the slack row was removed after the release run's `make signoff`
+showed nothing under it.
 
 The outline is fixed at the one computed at RTL freeze (die 279.442 x
 176.151 um, 49,224 um2 against a goal of at most 49,250 um2); the floorplan
@@ -198,7 +252,7 @@ are placed. The rule reports go in with the verdict they measured.
 | rule reports | `reserved_tracks.rpt`, `clock_layers.rpt` | `flow/report_reserved_tracks.tcl` and `flow/report_clock_layers.tcl` on the final database |
 
 `make check-model` (also part of `make checks`, about 3 minutes) compares both
-timing models with the flat netlist at their corner. On `pass_9` it passes at
+timing models with the flat netlist at their corner. On `release_1` it passes at
 both corners, with a largest judged difference of 1.8 ps against the 5 ps tolerance
 (it failed on the fourth pass, for the reason given in `doc/integration.rst`).
 `make signoff` builds the whole set (`make views`) after GDS, so no view needs
