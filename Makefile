@@ -116,7 +116,9 @@ $(STAMPS)/route: $(BUILD_DIR)/5_1_global_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_1_global_route.odb $(PLATFORM_DIR)/platform.tcl flow/common.tcl flow/route.tcl $(VDC_SDC),$(VDC_THREADS))
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log > /dev/null
+	VDC_ROUTE_STEP=trunks $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route_trunks.log > /dev/null
+	VDC_ROUTE_STEP=trunk_repair $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route_trunk_repair.log > /dev/null
+	VDC_ROUTE_STEP=signals $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log > /dev/null
 
 route: $(BUILD_DIR)/5_route.odb
 

@@ -4,8 +4,8 @@ load_stage $build_dir/3_place.odb
 pad_wide_cells
 
 # partial blockages
-# They steer global placement only. Tree and hold buffers beside the tag pins must be
-# placeable in the tag channel, where the first pass left 61 hold buffers unplaced.
+# They steer global placement only, and are removed so that tree and hold buffers beside the
+# tag pins can be placed in the tag channel (runs/flow_history.rst, clock tree).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach blockage [$block getBlockages] {
@@ -39,10 +39,10 @@ puts "memory clock pins set aside: [expr {[llength $memory_pins] / 2}]"
 # that it cannot find a master for, and stops (CTS-0118)
 repair_clock_inverters
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# The tree builder keeps its branch buffers off the memories by default, and then hung the
-# sinks in the west channel on a 114 um wire from a buffer under the tag memories. Placed
-# freely and legalized after, the tree on the same placement gave 42 ps more setup slack,
-# 23 ps less skew and 1,400 fewer overflowed global-route edges.
+# The tree builder's branch buffers are placed freely and legalized after, because kept off the
+# memories (the builder's default) they hang the sinks in the west channel on a long wire from
+# a buffer under the tag memories, at a cost in setup slack, skew and global-route overflow
+# (runs/flow_history.rst, clock tree).
 set tree_options {-no_obstruction_aware}
 if {[info exists ::env(VDC_CTS_ARGS)]} {
   set tree_options $::env(VDC_CTS_ARGS)
@@ -93,15 +93,13 @@ proc is_leaf_net {net} {
 }
 
 # wide leaves
-# The tree builder ends a gated tree's last level on whatever sinks fall in its box, and in the
-# seventh pass one buffer of lane 2's quarter 3 line clock drove 10 registers spread 42 x 41 um
-# across the memory row's edge: clock slew 75.9 ps at typical against the specification's
-# 60 ps. A leaf whose sinks and driver span more than leaf_span_limit (half-perimeter) and
+# The tree builder ends a gated tree's last level on whatever sinks fall in its box, so a leaf
+# can spread its registers wide enough to take their clock slew over the specification's 60 ps
+# at typical. A leaf whose sinks and driver span more than leaf_span_limit (half-perimeter) and
 # that drives registers only is cut: its sinks are halved at the median of the longer side
 # until each group spans at most leaf_group_limit, and each group gets a leaf buffer of its
-# own at its centroid, so that the long wire ends at a buffer and not at a register. That
-# pass had 9 such leaves of 1,612, the widest 82.7 um; no leaf of 50 um or less had a clock
-# slew miss.
+# own at its centroid, so that the long wire ends at a buffer and not at a register
+# (runs/flow_history.rst, clock tree).
 set leaf_span_limit 50.0
 set leaf_group_limit 25.0
 set leaf_split_buffer BUFx8_ASAP7_75t_L
@@ -158,8 +156,8 @@ foreach port {clk hclk} {
     set groups [leaf_groups $sinks $leaf_group_limit]
     # A leaf driven by a tree buffer is replaced by one buffer of the same cell for each
     # group, all fed from the net above it, so that its registers keep their level in the
-    # tree; in the eighth pass a buffer under the old one made them the latest sinks and the
-    # skew 85.0 ps at SS. Any other leaf gets the group buffers under its driver.
+    # tree and do not become the latest sinks (runs/flow_history.rst, clock tree). Any other
+    # leaf gets the group buffers under its driver.
     set driver [[$net getFirstOutput] getInst]
     set parent ""
     if {[regexp {^BUFx} [[$driver getMaster] getName]]} {
@@ -252,11 +250,9 @@ foreach {iterm clock_net} $memory_pins {
 global_connect
 
 # trunk nets
-# Trunks carry no double-spacing rule. Up to the seventh pass they had one on M6, and on that
-# pass's routed database the trunks laid again without it left 102 pieces off M6 and M7 where
-# the flow's route left 165 (runs/clock_layers.rst): the rule's spacing drove the router off
-# M6 where that layer is crowded. The specification's section Clock tree allows the rule and
-# does not require it.
+# Trunks carry no double-spacing rule, because its spacing drives the router off M6 where that
+# layer is crowded, and the specification's section Clock tree allows the rule and does not
+# require it (runs/flow_history.rst, clock tree).
 set trunks 0
 set leaves 0
 foreach port {clk hclk} {
@@ -279,15 +275,16 @@ report_cts -out_file $report_dir/4_cts_tree.rpt
 
 # repair at both corners
 # the hold margin covers the gap between placement estimates and extracted fast-corner hold
-# Setup repair walks every failing endpoint in turn. With thousands failing it gained nothing
-# after its first few hundred passes (cts_2), so it is held to the worst tenth, ten passes each.
+# Setup repair is held to the worst tenth of the failing endpoints, ten passes each, because
+# with thousands failing a walk of every one in turn gains nothing after the first few hundred
+# passes (runs/flow_history.rst, clock tree).
 set hold_margin 15
 repair_timing -setup -repair_tns 10 -max_passes 10 -verbose
 
 # hold buffers
-# The platform bars every fractional-drive cell, the delay cells too, and the first pass took
-# 12,377 buffers of full drive for hold, 4,911 of them in the memory channels. The delay
-# cells are freed for hold repair alone, which then picks the slowest for its area.
+# The delay cells, which the platform bars with every other fractional-drive cell, are freed
+# for hold repair alone, so that it picks the slowest cell for its area and not many buffers of
+# full drive (runs/flow_history.rst, clock tree).
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 # the repair's own count and table gave 460 where the database held 6,799, so they are counted here

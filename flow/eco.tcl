@@ -99,10 +99,11 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
 
   # pin access
-  # On the fourth pass's block the router stopped with DRT-1231 in its first and in its third
-  # pass, each time on a flop pin that the ECO had not touched, and every stop starts the route
-  # again. A cell of the ECO that touches the cell of such a pin is moved along its row to the
-  # nearest free place. Otherwise the pin's net loses its wires if it has fewer than 100 pins.
+  # The router can stop with DRT-1231 on a pin without access, also on flop pins that the ECO
+  # has not touched, and every stop starts the route again. A cell of the ECO that touches the
+  # cell of such a pin is therefore moved along its row to the nearest free place, or else the
+  # pin's net loses its wires if it has fewer than 100 pins
+  # (runs/flow_history.rst, post-route ECO).
   set eco_cells {}
   set cells_file [open $build_dir/5_2_eco_cells.txt]
   foreach name [split [string trim [read $cells_file]] "\n"] {
@@ -365,13 +366,11 @@ set before [timing_figures before]
 set cells_before [cell_snapshot]
 
 # electrical repair
-# Buffering on the routed source builds each tree from the net's global route, which the
-# guides of this database leave without some pins (RSZ-0074, found route to 9 pins, expected
-# 10), so repair buffers on Steiner trees. Each group of edits up to legalization falls inside
-# an incremental global route, which then lays the changed nets and writes their guides.
+# Repair buffers on Steiner trees and not on the nets' global route, which the guides of this
+# database leave without some pins (RSZ-0074); each group of edits up to legalization falls
+# inside an incremental global route, which lays the changed nets and writes their guides.
 # The wires here are extracted, so the repair aims only 5% inside the limit, for the estimates
-# on the nets that it changes. At 20%, the global-route stage's aim, it added 181 buffers on
-# 124 nets of the fifth pass for 17 pins over the limit.
+# on the nets that it changes (runs/flow_history.rst, post-route ECO).
 est::set_parasitics_src placement
 global_route -start_incremental
 repair_design -slew_margin 5
@@ -382,12 +381,12 @@ unlock $locked
 global_route -end_incremental -allow_congestion
 
 # threshold voltage on failing paths
-# Setup repair by resizing stopped at its first move on the fourth pass's routed database
-# (GRT-0703, no global route segment reaches the resized cell's pin). Here every cell on the
-# worst path to an endpoint that fails setup at SS moves to the SLVT cell of the same
-# footprint instead, in rounds, while SLVT stays under 30% of the cells against the 32% limit.
-# Flops, clock gates and delay cells keep their threshold voltage. The cells of one footprint
-# have the same pin shapes at every threshold voltage, so no wire changes.
+# Every cell on the worst path to an endpoint that fails setup at SS, other than flops, clock
+# gates and delay cells, moves to the SLVT cell of the same footprint, in rounds, while SLVT
+# stays under 30% of the cells against the 32% limit. Setup repair by resizing stops at its
+# first move on the routed database (GRT-0703, no global route segment reaches the resized
+# cell's pin), whereas the cells of one footprint have the same pin shapes at every threshold
+# voltage, so no wire changes (runs/flow_history.rst, post-route ECO).
 set slvt_cells [swap_failing_paths slow 30 10]
 
 # later capture clock
@@ -395,25 +394,18 @@ set slvt_cells [swap_failing_paths slow 30 10]
 # a BUFx4, the smallest buffer of the tree, between its leaf net and its clock pin, shared by
 # the failing registers of one leaf. This is done only where it cannot cost a check that
 # passes:
-# - hold at FF into the failing pin is above 15 ps, about 1.5 times the buffer's delay at
-#   FF. Hold into the register's other pins (its scan input and scan enable) is left to the
-#   hold repair below, as on every endpoint: its buffer goes on the net of that pin, which
-#   is not on the failing path. The first version took the worst hold into any pin of the
-#   register, and left the ninth pass's last endpoint, u_mshr.inval_set[1] (-5.0 ps), for
-#   14.4 ps of hold at FF on its scan input from u_mshr.first_pick[6]; hold into its data
-#   pin was 68.9 ps there;
+# - hold at FF into the failing pin is above 15 ps, about 1.5 times the buffer's delay at FF;
+#   hold into the register's other pins (its scan input and scan enable) is left to the hold
+#   repair below, as on every endpoint, since its buffer goes on the net of that pin, which
+#   is not on the failing path;
 # - every path that the register launches has more than 25 ps of setup slack at SS, about
 #   the buffer's delay there;
-# - the register's clock at SS, 30 ps later (the buffer gave 26 ps at SS on the eighth
-#   pass's database), stays within 80 ps of the earliest sink of its clock, the project's
-#   skew limit; this session's derates make every spread of arrivals 5% wider than the skew
-#   check measures it, which is the margin. The first version asked for 30 ps before the
-#   latest sink, which left three of the ninth pass's eight failing registers alone for
-#   0.9 to 4.9 ps;
+# - the register's clock at SS, 30 ps later, stays within 80 ps of the earliest sink of its
+#   clock, the project's skew limit; this session's derates make every spread of arrivals 5%
+#   wider than the skew check measures it, which is the margin;
 # - its leaf net keeps at least one other sink, so that no leaf net becomes a trunk net that
-#   drives nothing but the new buffer.
-# On the eighth pass the three endpoints left after the swaps (-5.5 ps) had 31.9, 22.0 and
-# 18.0 ps of hold at FF and launched paths with 724, 723 and 149 ps of slack.
+#   drives nothing but the new buffer
+# (runs/flow_history.rst, post-route ECO).
 proc arrival_at {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e9} {
@@ -560,14 +552,12 @@ proc delay_capture_clocks {} {
   }
   # port budgets
   # The SDC's input delays count from the clock arrival at one register near the mean, the
-  # reference pin, chosen when the constraints were read. If this step delayed that register,
-  # every input port of its clock launches later by the buffer's delay in this session, and
-  # hold on the port paths looks better than a new session, which chooses another register,
-  # will find it. On the eighth pass's routed database the reference pin of clk was
-  # u_queue.candidate_info[59], one of the three registers delayed, and the hold repair left
-  # scan_in[0] to u_queue.rel_slot[14]/SI at -5.4 ps at FF. The minimum input delays of those
+  # reference pin, and if this step delayed that register, every input port of its clock
+  # launches later in this session, so hold on the port paths looks better than a new
+  # session, which chooses another register, will find it. The minimum input delays of those
   # ports are taken down by the delay that the reference register gained at SS, which is more
-  # than at FF, so that hold on the port paths is judged as sign-off will judge it or worse.
+  # than at FF, so that hold on the port paths is judged as sign-off will judge it or worse
+  # (runs/flow_history.rst, post-route ECO).
   foreach {clock reference before} $references {
     set after [arrival_at $reference]
     if {$before eq "" || $after eq "" || $after - $before < 0.01} continue

@@ -18,19 +18,17 @@ proc route_globally {iterations args} {
 }
 
 # first route, for the repair's parasitics
-# Every global_route call sets the router's iteration count, and repair reroutes each net
-# that it changes with it. After a route with up to 100 iterations, repair on the fourth
-# pass's clock tree made no progress in 40 minutes, each buffer waiting on whole-grid passes
-# of the router, so the route that repair reads has none.
+# The route that repair reads has no extra iterations, because repair reroutes each net that
+# it changes with the same iteration count, and with iterations each buffer waits on
+# whole-grid passes of the router (runs/flow_history.rst, global route).
 set_global_routing_layer_adjustment M2-M7 0.25
 set overflow [route_globally 0 -congestion_report_file $report_dir/5_1_congestion.rpt]
 puts "global route overflow before repair: $overflow"
 
 # repair on global-route parasitics
-# On the first pass's route, with 21,996 overflowed edges, repair stopped on a net without a
-# complete route (RSZ-0074 on scan_out[0], then shared with 15 tied outputs) and the
-# incremental route after it ran for nine minutes without end. Repair is left out above
-# 5,000 overflowed edges, a quarter of that.
+# Repair is left out above 5,000 overflowed edges, a quarter of an overflow at which it stops
+# on a net without a complete route and the incremental route after it does not end
+# (runs/flow_history.rst, global route).
 estimate_parasitics -global_routing
 set repair_overflow 5000
 if {[info exists ::env(VDC_GR_REPAIR_OVERFLOW)] && $::env(VDC_GR_REPAIR_OVERFLOW) ne ""} {
@@ -38,12 +36,10 @@ if {[info exists ::env(VDC_GR_REPAIR_OVERFLOW)] && $::env(VDC_GR_REPAIR_OVERFLOW
 }
 if {$overflow <= $repair_overflow} {
   set repair_note "repair on global-route parasitics"
-  # The second pass's sign-off, on extracted parasitics, found 315 pins over the 320 ps slew
-  # limit at SS (worst 418 ps) after this repair had cleared them on global-route estimates,
-  # so the repair aims 20% inside the limit. The fifth pass still had 17 pins over it once
-  # routed, which the post-route stage repairs. Aimed 30% inside, the repair put 1,126 buffers
-  # in place of 655 on the one-hot wake-up's tree and lengthened the repeater chains of the
-  # output skid's broadcast to the memory enables, which then failed by 50.5 ps.
+  # The repair aims 20% inside the slew limit, because pins that it clears on global-route
+  # estimates can be over the limit on extracted parasitics; the few still over it once routed
+  # go to the post-route stage, and a wider aim costs setup on the repeater chains that it
+  # lengthens (runs/flow_history.rst, global route).
   set slew_margin 20
   repair_design -slew_margin $slew_margin
   global_route -start_incremental
@@ -52,15 +48,13 @@ if {$overflow <= $repair_overflow} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 10 -max_passes 10 -verbose
-  # The fourth pass's 18 slew misses at sign-off were inputs of gates that setup repair had
-  # cloned here after the electrical repair above (clone41894/A, 356 ps at SS), so the
-  # electrical repair runs again on the cloned gates' nets.
+  # The electrical repair runs again on the nets of the gates that setup repair clones after
+  # it, whose inputs can be over the slew limit (runs/flow_history.rst, global route).
   repair_design -slew_margin $slew_margin
-  # On the fourth pass, hold at FF on extracted parasitics came out 20 ps below its figure
-  # here on memory write-data pins (-10 ps against a margin of 10 ps), and every other
-  # endpoint kept its margin. For this repair the memories' clock pins get 15 ps more hold
-  # uncertainty than the SDC's 8 ps, which covers that gap and the 5 ps that the post-route
-  # stage keeps. A pin's uncertainty replaces its clock's.
+  # For this repair the memories' clock pins get 15 ps more hold uncertainty than the SDC's
+  # 8 ps (a pin's uncertainty replaces its clock's), because hold at FF into memory write-data
+  # pins comes out 20 ps lower on extracted parasitics than here; the 15 ps covers that gap and
+  # the 5 ps that the post-route stage keeps (runs/flow_history.rst, global route).
   set memory_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] \
     -filter "direction == input && is_clock"]
   set_clock_uncertainty -hold 23 $memory_clocks
@@ -76,12 +70,9 @@ check_placement -verbose
 
 # route for detailed routing
 # The guides come from a route of the repaired cells without extra iterations, and the
-# overflow that it leaves goes to detailed routing. On the fifth pass's repaired cells, up to
-# 100 extra iterations took the overflow from 3,405 edges to none in 18 minutes, but did it by
-# detours: 727 nets got guides longer than twice their span plus 50 um (up to 14 times, on
-# tag-memory write data and read data), clock nets among them, and on those parasitics setup
-# at SS fell from -44.9 to -443.7 ps and hold at FF from +6.7 to -37.5 ps. With 30% of the
-# nets marked critical it was -544.8 ps. VDC_GR_FINAL_ITERATIONS sets the count for trials.
+# overflow that it leaves goes to detailed routing, because extra iterations clear the overflow
+# only by detours that leave setup and hold far worse (runs/flow_history.rst, global route).
+# VDC_GR_FINAL_ITERATIONS sets the count for trials.
 set final_iterations 0
 if {[info exists ::env(VDC_GR_FINAL_ITERATIONS)] && $::env(VDC_GR_FINAL_ITERATIONS) ne ""} {
   set final_iterations $::env(VDC_GR_FINAL_ITERATIONS)
