@@ -216,3 +216,74 @@ remaining 46 pieces, 14 are M5 steps between M6 runs, 16 are M5 pieces at
 an M4 end (landings of detours from M6 to M4), and 12 lie on M4 and 4 on
 M3; 31 lie in the lane trees and 33 between y 40 and 80 um, where M6 is most
 crowded. The report still fails.
+
+Sixth attempt: the trunks routed before the signals
+----------------------------------------------------
+
+In none of the five attempts did the trunks have M6 and M7 to themselves
+when they were laid. The route stage now lays them first (``flow/route.tcl``,
+three steps, each in an OpenROAD process of its own, since the detailed
+router reads the design once per process). The trials ran the flow's own
+script on the repeated release run's global route (``5_1_global_route.odb``
+of ``release_1b``, MD5 as in that run), from a copy of the script, in
+``/var/cache/vdc/tp``.
+
+Trunk route alone. With the guides of every other net set aside in a file
+(937,173 guides) and taken from the database, the router (12 threads)
+laid the 338 trunk nets alone: 0 markers after three passes, 0 unrouted.
+The clock-layer report on that database still failed, with 31 pieces away
+from pins (it lists the first 20; ``stray_nets`` in the script counts 16
+nets). ``flow/trials/trunk_pieces.tcl`` prints each piece with the net's
+wire, guides and pins around it. The pieces come from the guides and the
+power grid, not from crowding by signals:
+
+- Every M6 guide is one gcell row (0.57 um) high. Where the row holds an M6
+  strap of the grid (0.288 um wide, one every 2.7 um), only two or three of
+  its nine M6 tracks are free. ``clknet_leaf_3_clk`` has its guide on such a
+  row (y 64.98 to 65.55 um, VSS strap at 65.116 to 65.404 um) and ran 12 um
+  on M4 beside the strap, with M5 steps up to M6 on the row above.
+- Where a trunk changes M6 track by one pitch (0.064 um), two V56 or V67
+  cuts one pitch apart break the cut spacing, so the router makes the step
+  as M6-M5-M4-M5-M6 with a short M4 run between (``clknet_4_1__leaf_g_lane[0].u_lane.gated_clk``
+  at x 42.8 um, y 54.2 um, next to the VSS strap at 54.316 um).
+
+Lower layers closed. The trunk step then closes M2 to M5 with routing
+blockages except in a window of 0.9 um around each trunk pin, inside the
+report's 1 um pin-access allowance (2,295 windows, 46,556 rectangles in 607
+bands of rows), and takes them away after the step. Trial at 3 threads:
+0 markers, and 12 pieces left (7 nets). Each of these lay inside the window
+of a pin of another trunk net (for example ``clknet_5_4_0_clk_regs`` at
+x 114.9 um, y 14.3 um, in the window of ``clkbuf_leaf_658_clk_regs/A``),
+since a blockage cannot tell the nets apart.
+
+Repair of those nets. A second trunk step finds the trunk nets with a piece
+below M6 more than 1 um from their own pins (the report's rule), holds every
+other trunk as FIXED wiring, destroys those nets' wires, and lays them again
+with the windows of their own pins only. Trial at 3 threads on the previous
+database: 6 nets laid again (48 windows, 952 rectangles), 0 markers after
+three passes, 0 nets left with stray pieces, and the held trunks unchanged
+(178,185 opcodes, checksum 55b1d8ab...). The clock-layer report on that
+database: PASS, 338 trunk nets, pin access below M6 7,452 pieces, 602.5 um
+in all, longest 2.448 um.
+
+Signal route with the trunks held. The third step restores the other nets'
+guides, writes each trunk net's wire again with every path FIXED (the
+router reads a net whose wire begins with a FIXED path as fixed and routes
+around it) and compares the trunk wires before and after by opcode count
+and MD5 of every opcode and operand. Trial (12 threads) on the trunk route
+without blockages: the hold left the wires unchanged (181,296 opcodes,
+checksum 991a68c7...), the signal route ended with 0 markers after eight
+passes (32,041 in the first, 31,502 in the release run's), and the trunk
+wires after it had the same count and checksum, all 338 still FIXED. The
+post-route stage on that route (12 threads) repaired setup at SS from -24.2
+to +1.6 ps and hold at FF from -8.0 to +6.4 ps on extracted parasitics
+(release run: -29.3 to +0.8 and -6.8 to +6.3), 17 cells added, SLVT 6.02%,
+31 nets routed again with 0 markers, and the trunk wires again unchanged.
+
+``flow/trials/route_checks_bad.tcl`` shows the step's checks failing on bad
+input: on the trunk route with ROUTED wires, ``fixed_nets`` counts 0 of 338
+FIXED, ``stray_nets`` finds 16 nets, and after one trunk wire is destroyed
+the digest changes (181,296 to 181,087 opcodes).
+
+The three trunk steps at 12 threads, with the signal route after them, ran
+first in the release run of release 1.1 (``release_1_1.rst``).

@@ -124,4 +124,9 @@ pass_10    4a3b6b6  detailed route  n/a  n/a    n/a  3,856    0   n/a    copy of
 pass_10    4a3b6b6  post-route rep. +0.4 n/a    +5.5 n/a      0   n/a    extracted -27.4 before; 214 cells to SLVT, 8 registers on a later clock; route of 43 nets, 0 markers
 pass_10    4a3b6b6  sign-off        +0.6 0      +5.5 3,856    0   25,293 SIGNOFF PASS (28 pass), own checks all pass (skew 70.9), clock layers 46, pass_10.rst
 pass_10    7612eeb  release         +0.6 0      +5.5 3,856    0   25,293 signoff --release: SIGNOFF PASS (29 pass, 5 N/A), 29 min, pass_10.rst
+trunks     bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial on release_1b's global route, 12 threads: the 338 trunk nets alone, 3 passes; clock layers 31 (16 nets), clock_layers.rst
+trunkblk   bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial, 3 threads: trunks alone with M2-M5 closed except 0.9 um pin windows; clock layers 12 (7 nets), each in another trunk's window
+trunkrep   bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial, 3 threads: the 6 nets laid again with their own windows, the rest held FIXED; clock layers PASS, clock_layers.rst
+held       bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial, 12 threads: signals around the trunks row's trunks held FIXED; trunk wires unchanged (181,296 opcodes, same MD5); 8 passes
+held       bcee9df* post-route rep. +1.6 n/a    +6.4 n/a      0   n/a    extracted -24.2 before; 17 cells added, SLVT 6.02%; route of 31 nets, 0 markers, trunks unchanged
 ========== ======== =============== ==== ====== ==== ======== === ====== ==========================================================
