@@ -7,6 +7,8 @@
 #    report) it must find nets.
 # env: VDC_DB (a trunk-routed odb with ROUTED wires), plus the flow's PLATFORM_DIR, BUILD_DIR,
 #      VDC_SDC and VDC_THREADS; run from the project's root.
+# no step: route.tcl defines its procedures and stops at the step's name
+set ::env(VDC_ROUTE_STEP) none
 catch {source flow/route.tcl}
 read_db $::env(VDC_DB)
 set trunks [trunk_nets]
