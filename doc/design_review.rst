@@ -139,7 +139,10 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        26 to 56%. In the second pass (``runs/pass_2.rst``), with the HB delay
        cells freed for hold repair, 6,455 hold buffers, 1,454 of them in the
        channels, whose density is 5 to 35%. Skew is still open (117 ps at
-       SS after the tree against 80 ps). Open.
+       SS after the tree against 80 ps). The release 1.1 run
+       (``runs/release_1_1.rst``): skew 69.3 ps at SS and 43.2 ps at FF by
+       the project's skew check, and hold met at every corner in both modes
+       (+6.7 ps at FF) with 0 router markers. Closed.
    * - R12
      - Only minimum-width wires fit between reserved M7 tracks, so a
        double-spaced clock rule cannot be met on M7, and a sparse M7 grid
@@ -171,7 +174,11 @@ that covers the finding. Runs are listed in ``design.json`` and recorded in
        (``runs/clock_layers.rst``). The tenth pass, whose route stage adds
        an M7 guide beside each M6 guide of a trunk (``runs/pass_10.rst``):
        no block shape on the tracks, IR drop 1.25% and 1.14%, and 46 trunk
-       pieces off M6 and M7. Open.
+       pieces off M6 and M7. The release 1.1 run, whose route stage lays the
+       trunks alone before the signals and holds them as fixed wiring
+       (``runs/release_1_1.rst``): no block shape on the tracks, IR drop
+       1.25% and 1.14%, and every trunk wire on M6 and M7 apart from pin
+       access (clock-layer report PASS), with 0 router markers. Closed.
    * - R13
      - ``hresetn`` rises and the master starts a transfer in the next cycle,
        as AHB-Lite allows. Behind a two-flop reset synchronizer the slave is

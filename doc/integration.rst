@@ -10,11 +10,12 @@ copy into ``build/vdc/views/`` from the final database, and the README lists
 them (section Hand-off views).
 
 Figures that depend on a run are collected in tables marked *release run*.
-They come from the release run of release 1.0 (``runs/release_1.rst``,
-``make signoff`` from a clean clone of commit 045e1af, whose stage inputs are
-those of release 1.0, commit 079ba67), from its sign-off output, or from the
+They come from the release run of release 1.1 (``runs/release_1_1.rst``,
+``make signoff`` from a clean clone of commit 06275c6, whose stage inputs are
+those of release 1.1, commit cf714c4), from its sign-off output, or from the
 hand-off set that ``make views`` wrote from that run's final database, as
-each table says. The README gives the state of sign-off; the open items that
+each table says. The tables were read again against that run's output and
+views; where a figure of release 1.0 differs, the text gives both. The README gives the state of sign-off; the open items that
 reach the chip are listed at the end.
 
 Outline
@@ -51,7 +52,7 @@ are taken from the LEF of the pass that is delivered. Edges and layers stay.
 
 *Release run*, from the LEF abstract written from its final database by
 ``flow/trials/pin_table.py`` (the same edges, layers and positions as in the
-fourth, seventh and ninth passes):
+fourth, seventh and ninth passes and the release 1.0 run):
 
 =================== ===== ===== ====== ================ ======================
 interface           ports edge  layer  pins             centres along the edge
@@ -97,8 +98,8 @@ die. No wire, via, pin, supply strap, fill or cell shape of the block touches
 one of them. The reserved-track report of the final database
 (``reserved_tracks.rpt``) counts each of these kinds and passes only at zero,
 and the abstract view stops when an M7 shape of the LEF reaches a reserved
-track. Both passed in the release run, as in the fourth, seventh and ninth
-passes.
+track. Both passed in the release 1.1 run, as in the fourth, seventh and
+ninth passes and the release 1.0 run.
 
 The block's own M7 shapes lie on the two tracks between, at x = 0.080 and
 0.144 + 0.192 *n* um. The flow gives them the minimum width of 0.032 um, with
@@ -134,7 +135,7 @@ between that limit and the block's own drop, at the M9 pins of each copy and
 at the same workload.
 
 *Release run*, sign-off run (``build/signoff/vdc-make``), static drop at the
-typical corner and 0.7 V:
+typical corner and 0.7 V (the same figures as in release 1.0):
 
 ==== ============ ============================= ============================
 rail limit        drop inside the block          left for the chip's grid
@@ -152,11 +153,11 @@ the typical corner on the testbench's workload, with ``clk`` at 943 ps and
 ========== =========== ===================================================
 one copy   four copies item
 ========== =========== ===================================================
-45.1 mW    180.6 mW    standard cells
+45.1 mW    180.4 mW    standard cells
 30.9 mW    123.8 mW    SRAM macros, as their typical Liberty views give it
 54.0 mW    216.0 mW    SRAM macros, as the specification assumes (6 mW a
                        data macro, 3 mW a tag macro)
-130.1 mW   520.4 mW    total
+130.0 mW   520.1 mW    total
 186 mA     743 mA      current at 0.7 V
 ========== =========== ===================================================
 
@@ -175,16 +176,17 @@ parasitics, and the mean arrival at the registers from the sign-off run:
 clock  corner insertion, earliest to  skew    mean at the
               latest                          registers
 ====== ====== ======================= ======= ================
-clk    SS     321.2 to 391.7 ps       70.5 ps 349.2 ps
-clk    FF     190.4 to 231.5 ps       41.1 ps 200.6 ps
-hclk   SS     79.0 to 86.9 ps         7.9 ps  78.8 ps
-hclk   FF     43.1 to 50.1 ps         7.0 ps  44.6 ps
+clk    SS     321.3 to 390.6 ps       69.3 ps 348.8 ps
+clk    FF     190.2 to 233.4 ps       43.2 ps 200.3 ps
+hclk   SS     79.2 to 87.2 ps         8.0 ps  79.0 ps
+hclk   FF     43.2 to 50.3 ps         7.1 ps  44.8 ps
 ====== ====== ======================= ======= ================
 
-The registers at the ports lie within 22.9 ps (``clk``, 930 registers) and
-4.4 ps (``hclk``, 84 registers) of that mean at SS. Eight registers inside the
-block get their clock one buffer later than their leaf (the post-route
-stage's later capture clock); they exchange no data with the ports.
+The registers at the ports lie within 23.4 ps (``clk``, 930 registers) and
+4.4 ps (``hclk``, 84 registers) of that mean at SS. In release 1.1 no register
+gets a later clock than its leaf: the post-route stage met setup without its
+later capture clock (in release 1.0 eight registers inside the block had one,
+exchanging no data with the ports).
 
 The port budgets count from the mean arrival at the block's registers. The
 chip therefore balances each of its registers that exchange data with a copy
@@ -192,7 +194,7 @@ chip therefore balances each of its registers that exchange data with a copy
 copy's clock pin plus the mean insertion, not against the clock pin itself.
 In the chip's clock tree synthesis the ``clk`` and ``hclk`` pins of each copy
 are sinks with the mean insertion as their pin delay. The insertion falls from
-349 ps at SS to 201 ps at FF, and a chip tree of other cells and wires scales
+349 ps at SS to 200 ps at FF, and a chip tree of other cells and wires scales
 differently, so the chip checks setup and hold at both corners. The copies
 exchange no signal with each other and need no balance between them beyond
 what the chip's own logic asks.
@@ -260,14 +262,15 @@ and outside any make target. ``flow/trials/scan_en_latency.tcl`` (the same
 kind of measurement, ideal clocks) gave 2.73 ns at SS and 1.92 ns at FF on
 the seventh pass's views, where ``scan_en`` ran through a chain of 22
 buffers, 479 ps at SS and 314 ps at FF on the eighth pass's, where it has
-a buffer tree, and 457 ps at SS and 292 ps at FF on the ninth pass's and
-the release run's (the
+a buffer tree, 457 ps at SS and 292 ps at FF on the ninth pass's and
+the release 1.0 run's, and 461 ps at SS and 296 ps at FF on the release 1.1
+run's (the
 latest check ends at a lane's clock gate; a scan flop's pin may be later by
 at most the difference of the setup times). The tester therefore changes ``scan_en`` at least one shift period before the next
 active edge of either clock.
 
 *Release run*, from ``vdc_scan.def`` (12,777 flops), as in the seventh and
-ninth passes:
+ninth passes and the release 1.0 run:
 
 ======= ========== ======== ==========================================
 clock   flops each output   chains
@@ -368,14 +371,15 @@ figure:
      -
    * - late clock-to-output, 485 ports
      - 1.8 ps
-     - 1.4 ps
+     - 1.5 ps
      - ``axi_araddr[18]``
    * - output hold, largest overstatement, not judged
-     - 37.7 ps
-     - 19.4 ps
+     - 37.2 ps
+     - 19.1 ps
      - ``scan_out[4]``
 
-The check passes at both corners. In the fourth pass it failed on the
+The check passes at both corners (in release 1.0 with 1.4 ps at FF and an
+output hold overstatement of 37.7 and 19.4 ps). In the fourth pass it failed on the
 clock-to-output (16.3 ps at SS on 7 ports, 18.8 ps at FF on 23), because the
 model's clock-to-output table is indexed by the load at the pin but cannot
 hold the resistance of the block's own wire between an output driver and its
@@ -408,21 +412,25 @@ The port arcs of the model start or end at registers and pass through no SRAM,
 but the clock insertion inside them shares the tree that drives the SRAM clock
 pins.
 
-Open items of release 1.0
+Open items of release 1.1
 -------------------------
 
 These items of the release run concern the chip. The README lists the whole
 state of sign-off.
 
-- Setup at SS in functional mode holds by +0.76 ps on the worst internal
-  endpoint (``u_request.group_line[101]``). Every port path, every output
-  path and every hold check passes at every corner, and the timing models
-  match the block within 1.8 ps.
-- The clock-layer report (``clock_layers.rpt``) fails, with 81 pieces of
-  clock trunk wire off M6 and M7 away from pins (44.0 um in all, 60 of them
-  shorter than 0.25 um; 47 are M5 steps between two M6 runs of a trunk, as
-  read later in ``runs/clock_layers.rst``). The reserved-track report
-  passes, so no block shape lies on a chip track either way. The later flow
-  of ``runs/pass_10.rst`` leaves 46 pieces; release 1.0 does not have it.
+- Setup at SS in functional mode holds by +1.52 ps on the worst internal
+  endpoint (``u_tag_pipe.compare_tag[105]``, from a tag memory's read data,
+  so it rests on the memory's typical view; section Estimates).
+  Every port path, every output path and every hold check passes at every
+  corner, and the timing models match the block within 1.8 ps.
+- The timing models carry the late clock-to-output only, so the model check
+  shows the output hold figure without judging it (section Timing model):
+  the chip adds 40 ps to the hold requirement of each path from a block
+  output, or times the copies flat.
 - Global route overflows by 3,856 edges; detailed routing ends with no
   marker, and routing, DRC on the judged windows and LVS pass.
+
+Both rule reports pass in release 1.1: no block shape lies on a reserved M7
+track, and every clock trunk wire lies on M6 and M7 apart from pin access.
+In release 1.0 the clock-layer report failed with 81 trunk pieces off M6 and
+M7 (``runs/release_1.rst``).

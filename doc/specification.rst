@@ -720,8 +720,13 @@ on the seventh pass's routed database, the M6 double spacing was one cause of
 trunk wire off M6 and M7 (``runs/clock_layers.rst``). From the tenth pass on,
 the route stage gives each trunk an M7 guide beside every M6 guide, so that
 a vertical step of a horizontal trunk run may lie on M7 inside its guide; on
-the release run's route, 47 of the 81 trunk pieces off M6 and M7 were such
-steps made on M5 (``runs/pass_10.rst``). A leaf that drives
+the release 1.0 run's route, 47 of the 81 trunk pieces off M6 and M7 were such
+steps made on M5 (``runs/pass_10.rst``). From release 1.1 on, the route
+stage lays the trunk nets alone on the global route before any signal net,
+with M2 to M5 closed to them except near their pins, lays again those that
+still run below M6, and then routes the signals with the trunk wires held as
+fixed wiring; the release 1.1 run's clock-layer report passes
+(``runs/release_1_1.rst``). A leaf that drives
 registers only and spans more than 50 um with its driver is cut into groups
 of at most 25 um, each with a leaf buffer, so that no register hangs at the
 end of a long leaf wire (the seventh pass's clock slew miss at TT was on a

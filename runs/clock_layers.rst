@@ -286,4 +286,8 @@ FIXED, ``stray_nets`` finds 16 nets, and after one trunk wire is destroyed
 the digest changes (181,296 to 181,087 opcodes).
 
 The three trunk steps at 12 threads, with the signal route after them, ran
-first in the release run of release 1.1 (``release_1_1.rst``).
+first in the release run of release 1.1 (``release_1_1.rst``): 6 nets with
+stray pieces after the trunk route, 0 after their repair, 0 router markers
+in all three steps, trunk wires unchanged through the signal route, the
+post-route stage and fill, and the clock-layer report on the final database
+PASS. The class is closed, and its row has left ``signoff/pending``.

@@ -127,6 +127,10 @@ pass_10    7612eeb  release         +0.6 0      +5.5 3,856    0   25,293 signoff
 trunks     bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial on release_1b's global route, 12 threads: the 338 trunk nets alone, 3 passes; clock layers 31 (16 nets), clock_layers.rst
 trunkblk   bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial, 3 threads: trunks alone with M2-M5 closed except 0.9 um pin windows; clock layers 12 (7 nets), each in another trunk's window
 trunkrep   bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial, 3 threads: the 6 nets laid again with their own windows, the rest held FIXED; clock layers PASS, clock_layers.rst
-held       bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial, 12 threads: signals around the trunks row's trunks held FIXED; trunk wires unchanged (181,296 opcodes, same MD5); 8 passes
+held       bcee9df* detailed route  n/a  n/a    n/a  3,856    0   n/a    trial, 12 threads: signals around the trunk route's trunks, held FIXED; trunk wires unchanged (181,296 opcodes, same MD5); 8 passes
 held       bcee9df* post-route rep. +1.6 n/a    +6.4 n/a      0   n/a    extracted -24.2 before; 17 cells added, SLVT 6.02%; route of 31 nets, 0 markers, trunks unchanged
+rel_1_1    06275c6  detailed route  n/a  n/a    n/a  3,856    0   n/a    clean clone, replaced machine, 12 threads: trunks, trunk repair (6 nets), signals 22 min 31 s; trunk wires unchanged, release_1_1.rst
+rel_1_1    06275c6  post-route rep. +1.5 n/a    +6.7 n/a      0   n/a    extracted -23.7 before; 17 cells added, 69 to SLVT, no later capture clock; route of 31 nets, 0 markers
+rel_1_1    06275c6  sign-off        +1.5 0      +6.7 3,856    0   25,293 make signoff 2 h 6 min: SIGNOFF PASS (28 pass), both rule reports PASS, CHECKS PASS, clock layers PASS
+rel_1_1    cf714c4  release         +1.5 0      +6.7 3,856    0   25,293 signoff --release: SIGNOFF PASS (29 pass, 5 N/A), 29 min; release 1.1, release_1_1.rst
 ========== ======== =============== ==== ====== ==== ======== === ====== ==========================================================
