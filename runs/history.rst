@@ -345,3 +345,9 @@ on a fresh clone of 40e4fce with 3 threads, beside ``pass_7`` on 12, passed in
 18 minutes, and one of a29fccc (empty HOME, 3 threads, beside ``pass_8`` on 12)
 in 25 minutes. ``.ci/run`` on a fresh clone of de9fbad with an empty HOME and
 8 threads, with nothing else running, passed in 20 min 44 s.
+On the replaced machine of release 1.1, ``.ci/run`` on a fresh clone of
+cf714c4 with an empty HOME (and only the machine's tool variables
+``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` passed on) and 8 threads,
+with nothing else running, passed in 11 min 44 s (lock N/A, as above);
+``make -j2 ci`` on 3 threads beside the release 1.1 run's first stages had
+passed in 11 min 22 s (``release_1_1.rst``).

@@ -217,8 +217,10 @@ CI
 HOME, beside this run's first stages on 12 threads, passed in 11 min 22 s
 (lock N/A in a clone with no lock folder beside it; design, bench,
 coverage, mutants, placement, the floorplan checks, the scan check,
-exceptions, constrained and sdc pass). ``.ci/run`` itself, which installs
-its packages and runs the same on 8 threads, was not run in this session.
+exceptions, constrained and sdc pass). After the release sign-off,
+``.ci/run`` itself (it installs its packages and runs the same on 8
+threads), on a fresh clone of cf714c4 with an empty HOME and nothing else
+running, passed in 11 min 44 s (``history.rst``, CI timings).
 
 Layout
 ------
