@@ -196,9 +196,23 @@ The clock-layer report's listing (``clock_layers.rpt``)::
      M7      7185.7 um
    pin access below M6: 7452 pieces, 602.5 um in all, longest 2.448 um
 
-The longest pin-access piece is 2.448 um long and counts as pin access
-because it lies within the report's 1 um of a pin, as the report defines
-it; the allowance is unchanged.
+The report counts a trunk piece below M6 as pin access when its gap to a
+pin of its own net is at most 1 um, whatever the piece's length; the
+allowance is unchanged. ``flow/trials/access_lengths.sh`` on the final
+database (after the release sign-off) lists the pin-access pieces longer
+than 1 um::
+
+   pin-access pieces longer than the allowance: 26, 37.3 um in all
+     u_crossbar.g_lane\[0\].g_quarter\[2\].line_clk M4 2.448
+     clknet_3_3_0_u_crossbar.g_lane\[2\].g_quarter\[0\].line_clk M3 1.980
+     clknet_6_13__leaf_clk_regs M3 1.890
+     clknet_4_1__leaf_g_lane\[0\].u_lane.gated_clk M3 1.869
+     clknet_4_7__leaf_g_lane\[2\].u_lane.gated_clk M3 1.800
+
+So 26 of the 7,452 pieces that the report takes as pin access are longer
+than 1 um (up to 2.448 um), each starting within 1 um of a pin of its own
+net. Whether each is a jog at the pin or a short detour has not been read
+piece by piece; the report passes them by its definition.
 
 Read-only sessions after the run
 --------------------------------

@@ -96,6 +96,10 @@ Open, with figure and cause:
 - **Estimates**: power, IR drop and every path through an SRAM rest on the
   memories' typical views. DRC runs on the 101 of 504 windows that `signoff`
   draws; LVS traces metal to the cells' pins, the memories as LEF pins.
+- The clock-layer report takes a trunk piece below M6 as pin access when it
+  lies within 1 um of a pin of its own net, whatever its length: 26 of the
+  7,452 such pieces in release 1.1 are longer than 1 um, up to 2.448 um
+  (`flow/trials/access_lengths.sh`), and were not read one by one.
 - The flow checks that the signal route keeps the trunk wires; that the
   post-route stage and fill keep them too was measured once, on the release
   1.1 run, by `flow/trials/trunk_wires_kept.tcl`, not by the flow.
