@@ -200,19 +200,25 @@ The report counts a trunk piece below M6 as pin access when its gap to a
 pin of its own net is at most 1 um, whatever the piece's length; the
 allowance is unchanged. ``flow/trials/access_lengths.sh`` on the final
 database (after the release sign-off) lists the pin-access pieces longer
-than 1 um::
+than 1 um (the ten longest; five are shown here)::
 
    pin-access pieces longer than the allowance: 26, 37.3 um in all
-     u_crossbar.g_lane\[0\].g_quarter\[2\].line_clk M4 2.448
-     clknet_3_3_0_u_crossbar.g_lane\[2\].g_quarter\[0\].line_clk M3 1.980
-     clknet_6_13__leaf_clk_regs M3 1.890
-     clknet_4_1__leaf_g_lane\[0\].u_lane.gated_clk M3 1.869
-     clknet_4_7__leaf_g_lane\[2\].u_lane.gated_clk M3 1.800
+     u_crossbar.g_lane\[0\].g_quarter\[2\].line_clk M4 2.448 um at (125.277 65.472)
+     clknet_3_3_0_u_crossbar.g_lane\[2\].g_quarter\[0\].line_clk M3 1.980 um at (35.784 59.886)
+     clknet_6_13__leaf_clk_regs M3 1.890 um at (84.492 17.766)
+     clknet_4_1__leaf_g_lane\[0\].u_lane.gated_clk M3 1.869 um at (55.872 43.686)
+     clknet_4_7__leaf_g_lane\[2\].u_lane.gated_clk M3 1.800 um at (99.396 105.606)
 
 So 26 of the 7,452 pieces that the report takes as pin access are longer
-than 1 um (up to 2.448 um), each starting within 1 um of a pin of its own
-net. Whether each is a jog at the pin or a short detour has not been read
-piece by piece; the report passes them by its definition.
+than 1 um (up to 2.448 um), each within 1 um of a pin of its own net. The
+five longest were read with ``flow/trials/trunk_pieces.tcl`` (its list made
+from the lines above, as the trial's header says). Each joins two pins of
+its net that lie about 2 um apart without going up to M6: a lane quarter's
+clock gate output (GCLK) to the first buffer 2.4 um east on M4; a buffer's
+output to the next buffer's input 2 um north on M3; and three M3 runs from
+a pin's via stack to a leaf buffer's input in the next row, beside the same
+net's M6 and M7 run. The other 21 were not read; the report passes all 26
+by its definition.
 
 Read-only sessions after the run
 --------------------------------

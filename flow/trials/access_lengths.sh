@@ -2,7 +2,9 @@
 # Trial, not part of the flow: the clock-layer report counts a trunk piece below M6 as pin
 # access when it lies within 1 um of a pin of its own net, whatever its length. This runs a
 # copy of flow/report_clock_layers.tcl, changed only to count the pin-access pieces longer
-# than that allowance and list the ten longest, on one database.
+# than that allowance and list the ten longest with their lower left corners, on one database.
+# Its list, each line prefixed with 'away from pins: ', is the LIST that
+# flow/trials/trunk_pieces.tcl reads.
 # usage, from the project's root with the flow's environment (BUILD_DIR, PLATFORM_DIR,
 # VDC_SDC, VDC_THREADS): flow/trials/access_lengths.sh build/vdc/6_final.odb
 set -euo pipefail
@@ -18,7 +20,8 @@ s = s.replace(a, a + """
       if {$length > $access} {
         incr ::over_pieces
         set ::over_length [expr {$::over_length + $length}]
-        lappend ::over_list [format "%s %s %.3f" $name $layer [expr {$length / double($dbu)}]]
+        lappend ::over_list [format "%s %s %.3f um at (%.3f %.3f)" $name $layer [expr {$length / double($dbu)}] \
+          [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
       }""")
 s = "set ::over_pieces 0\nset ::over_length 0\nset ::over_list {}\n" + s
 s += """

@@ -99,7 +99,8 @@ Open, with figure and cause:
 - The clock-layer report takes a trunk piece below M6 as pin access when it
   lies within 1 um of a pin of its own net, whatever its length: 26 of the
   7,452 such pieces in release 1.1 are longer than 1 um, up to 2.448 um
-  (`flow/trials/access_lengths.sh`), and were not read one by one.
+  (`flow/trials/access_lengths.sh`). The five longest join two pins of their
+  net about 2 um apart on M3 or M4; the other 21 were not read.
 - The flow checks that the signal route keeps the trunk wires; that the
   post-route stage and fill keep them too was measured once, on the release
   1.1 run, by `flow/trials/trunk_wires_kept.tcl`, not by the flow.
