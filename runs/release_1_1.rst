@@ -141,6 +141,12 @@ check of ``signoff``) said SIGNOFF PASS, 28 passed. Figures of this run
 - size: 86,436 cells in sign-off's count of the synthesized netlist, 96,149
   standard cells placed in the final database; die 49,224 um2.
 
+The trunk wires stay FIXED wiring in the final database and its DEF. The
+sign-off's extraction (parasitics 3 of 3), LVS (7 of 7) and routing checks
+read them as routed nets, and so did the views' extraction and the timing
+models, whose check against the flat netlist passed (section Project's
+checks and rule reports).
+
 Release sign-off
 ----------------
 
