@@ -300,7 +300,7 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / $cells}]
 }
 
-proc swap_failing_paths {corner max_share rounds} {
+proc swap_failing_paths {corner target max_share rounds} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped 0
@@ -311,7 +311,7 @@ proc swap_failing_paths {corner max_share rounds} {
       break
     }
     set ends [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0]
+      -endpoint_path_count 1 -slack_max $target]
     set names {}
     foreach end $ends {
       foreach point [get_property $end points] {
@@ -333,7 +333,7 @@ proc swap_failing_paths {corner max_share rounds} {
       replace_cell $name $slvt_name
       incr count
     }
-    puts [format "vt: round %d, %d failing endpoints, %d cells to SLVT, wns %.1f ps" $round \
+    puts [format "vt: round %d, %d endpoints under the target, %d cells to SLVT, wns %.1f ps" $round \
       [llength $ends] $count [sta::worst_slack -max -corner $corner]]
     incr swapped $count
     if {$count == 0} break
@@ -365,6 +365,84 @@ proc unlock {cells} {
 set before [timing_figures before]
 set cells_before [cell_snapshot]
 
+# tie nets
+# Synthesis gives the block one tie-high and one tie-low cell, and repair_design leaves the
+# nets of tie cells alone, so a constant pin far from its tie cell ends a long wire with a
+# slow edge: in release 1.2's first run the set pins of the port handshake flops, 87 to 203 um
+# from the tie-high cell, had 0.70 ns of slew against the 0.32 ns limit at every corner
+# (runs/release_1_2.rst). Each cell pin farther than the reach from its tie cell moves to a
+# tie cell of the same master placed at the pin's cell, shared with the other such pins of
+# that net within the reach of the new cell; ports stay on the synthesis tie cell.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_tie_nets {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+      lappend ties [$inst getName]
+    }
+  }
+  set index 0
+  set pins 0
+  set report {}
+  foreach name [lsort $ties] {
+    set tie [$block findInst $name]
+    set master [$tie getMaster]
+    set output ""
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    lassign [inst_centre $tie] tx ty
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+    }
+    # new tie cells of this net: name, net, centre
+    set copies {}
+    foreach load [lsort -index 0 $loads] {
+      lassign $load pin_name iterm
+      lassign [inst_centre [$iterm getInst]] x y
+      if {abs($x - $tx) + abs($y - $ty) <= $reach} continue
+      set target ""
+      foreach {copy copy_net cx cy} $copies {
+        if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+          set target $copy_net
+          break
+        }
+      }
+      if {$target eq ""} {
+        set copy [odb::dbInst_create $block $master tie_split_$index]
+        set target [odb::dbNet_create $block tie_split_net_$index]
+        [$copy findITerm [[$output getMTerm] getName]] connect $target
+        lassign [[$iterm getInst] getLocation] lx ly
+        $copy setLocation $lx $ly
+        $copy setPlacementStatus PLACED
+        lappend copies tie_split_$index $target $x $y
+        lappend report [format "tie_split_%d (%s) at %.1f %.1f um for the net %s" $index \
+          [$master getName] [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] [$net getName]]
+        incr index
+      }
+      $iterm disconnect
+      $iterm connect $target
+      lappend report [format "  %s, %.1f um from %s" $pin_name \
+        [expr {double(abs($x - $tx) + abs($y - $ty)) / $dbu}] $name]
+      incr pins
+    }
+  }
+  return [list $index $pins $report]
+}
+
 # electrical repair
 # Repair buffers on Steiner trees and not on the nets' global route, which the guides of this
 # database leave without some pins (RSZ-0074); each group of edits up to legalization falls
@@ -373,6 +451,10 @@ set cells_before [cell_snapshot]
 # on the nets that it changes (runs/flow_history.rst, post-route ECO).
 est::set_parasitics_src placement
 global_route -start_incremental
+lassign [split_tie_nets 20.0] tie_cells tie_pins tie_report
+foreach line $tie_report {
+  puts "tie: $line"
+}
 repair_design -slew_margin 5
 join_fence_groups
 set locked [lock_unchanged $cells_before]
@@ -381,13 +463,16 @@ unlock $locked
 global_route -end_incremental -allow_congestion
 
 # threshold voltage on failing paths
-# Every cell on the worst path to an endpoint that fails setup at SS, other than flops, clock
-# gates and delay cells, moves to the SLVT cell of the same footprint, in rounds, while SLVT
-# stays under 30% of the cells against the 32% limit. Setup repair by resizing stops at its
+# Every cell on the worst path to an endpoint with less than 5 ps of setup slack at SS, other
+# than flops, clock gates and delay cells, moves to the SLVT cell of the same footprint, in
+# rounds, while SLVT stays under 30% of the cells against the 32% limit. The 5 ps are for
+# the difference between this session's parasitics, extracted before the ECO, and sign-off's:
+# aimed at 0 ps, release 1.2's first run read +0.2 ps here and -0.21 ps in sign-off, on the
+# paths from vo_ready (runs/release_1_2.rst). Setup repair by resizing stops at its
 # first move on the routed database (GRT-0703, no global route segment reaches the resized
 # cell's pin), whereas the cells of one footprint have the same pin shapes at every threshold
 # voltage, so no wire changes (runs/flow_history.rst, post-route ECO).
-set slvt_cells [swap_failing_paths slow 30 10]
+set slvt_cells [swap_failing_paths slow 5.0 30 10]
 
 # later capture clock
 # A register that still fails setup at SS after the swaps gets its clock one buffer later:
@@ -691,6 +776,10 @@ foreach label {"setup slow wns (ps)" "hold fast wns (ps)" "max slew violators sl
   puts $report [format "%-26s $pattern $pattern" $label [lindex $before $index] [lindex $repaired $index]]
 }
 puts $report "cells added: [expr {[lindex $repaired 3] - [lindex $before 3]}]"
+puts $report "tie cells added: $tie_cells, for $tie_pins pins"
+foreach line $tie_report {
+  puts $report "  $line"
+}
 puts $report "cells moved to SLVT: $slvt_cells"
 puts $report "capture clock buffers: $capture_buffers"
 foreach line $capture_report {
