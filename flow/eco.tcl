@@ -150,64 +150,89 @@ if {$step eq "route"} {
   }
   set access_nets 0
   set access_moves 0
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -droute_end_iter $end_iteration -output_drc $report_dir/5_2_eco_drc.rpt \
-        -output_maze $report_dir/5_2_eco_maze.log -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$pins eq "" || $attempt == 5} {
-      error $message
-    }
-    set fixed 0
-    foreach {-> pin} $pins {
-      if {[string match PIN/* $pin]} {
-        set term [$block findBTerm [string range $pin 4 end]]
-        set inst NULL
-      } else {
-        set term [$block findITerm $pin]
-        set inst [expr {$term eq "NULL" ? "NULL" : [$term getInst]}]
+  set marker_rounds 0
+  set marker_cleared 0
+  # markers left
+  # Where the router ends with markers, the signal nets under them, other than clock nets,
+  # lose their wires and the router runs again, twice at most, so that it can lay them away
+  # from the wires that it held.
+  for {set round 0} {1} {incr round} {
+    for {set attempt 1} {1} {incr attempt} {
+      file delete -force $report_dir/5_2_eco_drc.rpt
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -droute_end_iter $end_iteration -output_drc $report_dir/5_2_eco_drc.rpt \
+          -output_maze $report_dir/5_2_eco_maze.log -verbose 1
+      } message]
+      set log [utl::teeStringEnd]
+      if {!$failed} break
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+      if {$pins eq "" || $attempt == 5} {
+        error $message
       }
-      if {$term eq "NULL"} continue
-      set moved 0
-      if {$inst ne "NULL"} {
-        foreach neighbour [touching_cells $inst] {
-          if {[dict exists $eco_cells [$neighbour getName]] && [move_along_row $neighbour $inst]} {
-            incr moved
-            puts "eco: [$neighbour getName] moved away from [$inst getName] for pin access"
+      set fixed 0
+      foreach {-> pin} $pins {
+        if {[string match PIN/* $pin]} {
+          set term [$block findBTerm [string range $pin 4 end]]
+          set inst NULL
+        } else {
+          set term [$block findITerm $pin]
+          set inst [expr {$term eq "NULL" ? "NULL" : [$term getInst]}]
+        }
+        if {$term eq "NULL"} continue
+        set moved 0
+        if {$inst ne "NULL"} {
+          foreach neighbour [touching_cells $inst] {
+            if {[dict exists $eco_cells [$neighbour getName]] && [move_along_row $neighbour $inst]} {
+              incr moved
+              puts "eco: [$neighbour getName] moved away from [$inst getName] for pin access"
+            }
           }
         }
+        incr access_moves $moved
+        incr fixed $moved
+        set net [$term getNet]
+        if {$moved == 0 && $net ne "NULL" && [$net getITermCount] < 100} {
+          incr access_nets [clear_wires [list [$net getName]]]
+          incr fixed
+        }
       }
-      incr access_moves $moved
-      incr fixed $moved
-      set net [$term getNet]
-      if {$moved == 0 && $net ne "NULL" && [$net getITermCount] < 100} {
-        incr access_nets [clear_wires [list [$net getName]]]
-        incr fixed
+      if {$fixed == 0} {
+        error $message
       }
     }
-    if {$fixed == 0} {
-      error $message
+    set markers 0
+    set marker_nets {}
+    if {[file exists $report_dir/5_2_eco_drc.rpt]} {
+      set drc [open $report_dir/5_2_eco_drc.rpt]
+      set text [read $drc]
+      close $drc
+      set markers [regexp -all -line {^\s*violation type:} $text]
+      foreach {-> name} [regexp -all -inline -line {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend marker_nets $name
+        }
+      }
     }
+    puts "eco: round $round of the router, $markers markers"
+    if {$markers == 0 || $round == 2} break
+    set cleared [clear_wires [lsort -unique $marker_nets]]
+    if {$cleared == 0} break
+    incr marker_rounds
+    incr marker_cleared $cleared
+    puts "eco: wires cleared on $cleared signal nets under the markers"
   }
   if {![design_is_routed]} {
     error "unrouted nets after the ECO's detailed routing"
   }
   check_antennas -report_file $report_dir/5_2_eco_antennas.rpt
 
-  set markers 0
-  if {[file exists $report_dir/5_2_eco_drc.rpt]} {
-    set drc [open $report_dir/5_2_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-  }
   puts "router violations: $markers"
   set report [open $report_dir/5_2_eco.rpt a]
   puts $report "cells moved for pin access: $access_moves"
   puts $report "wires cleared for pin access: $access_nets nets"
+  puts $report "router runs again for markers: $marker_rounds, wires cleared on $marker_cleared signal nets"
   puts $report "router violations: $markers"
   close $report
   report_design_area
@@ -342,7 +367,7 @@ proc swap_failing_paths {corner target max_share rounds} {
 }
 
 # legalization
-# Cells that the ECO has neither added nor resized stay where they are, so that the
+# Cells that the ECO has neither added, resized nor moved stay where they are, so that the
 # nets of the routed block keep their wires.
 proc lock_unchanged {cells_before} {
   set locked {}
@@ -350,6 +375,7 @@ proc lock_unchanged {cells_before} {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
     if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} continue
     $inst setPlacementStatus FIRM
     lappend locked $inst
   }
@@ -372,7 +398,11 @@ set cells_before [cell_snapshot]
 # from the tie-high cell, had 0.70 ns of slew against the 0.32 ns limit at every corner
 # (runs/release_1_2.rst). Each cell pin farther than the reach from its tie cell moves to a
 # tie cell of the same master placed at the pin's cell, shared with the other such pins of
-# that net within the reach of the new cell; ports stay on the synthesis tie cell.
+# that net within the reach of the new cell. Ports stay on the synthesis tie cell, and where
+# the net has ports, the reach counts from their centre and the tie cell moves there: its
+# net is laid again in any case, and a tie cell left far from the ports would run a new wire
+# the length of the die through the lane band and beside a tag memory's pins, which in a first
+# try of this step left 86 router markers and two pins without access.
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -403,6 +433,18 @@ proc split_tie_nets {reach} {
     if {$output eq "" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
     lassign [inst_centre $tie] tx ty
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      set tx 0
+      set ty 0
+      foreach port $ports {
+        set box [$port getBBox]
+        incr tx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr ty [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set tx [expr {$tx / [llength $ports]}]
+      set ty [expr {$ty / [llength $ports]}]
+    }
     set loads {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $output} continue
@@ -418,6 +460,7 @@ proc split_tie_nets {reach} {
       foreach {copy copy_net cx cy} $copies {
         if {abs($x - $cx) + abs($y - $cy) <= $reach} {
           set target $copy_net
+          set target_name $copy
           break
         }
       }
@@ -428,16 +471,30 @@ proc split_tie_nets {reach} {
         lassign [[$iterm getInst] getLocation] lx ly
         $copy setLocation $lx $ly
         $copy setPlacementStatus PLACED
-        lappend copies tie_split_$index $target $x $y
-        lappend report [format "tie_split_%d (%s) at %.1f %.1f um for the net %s" $index \
+        set target_name tie_split_$index
+        lappend copies $target_name $target $x $y
+        lappend report [format "%s (%s) at %.1f %.1f um for the net %s" $target_name \
           [$master getName] [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] [$net getName]]
         incr index
       }
       $iterm disconnect
       $iterm connect $target
-      lappend report [format "  %s, %.1f um from %s" $pin_name \
-        [expr {double(abs($x - $tx) + abs($y - $ty)) / $dbu}] $name]
+      lappend report [format "  %s, %.1f um from %s, to %s" $pin_name \
+        [expr {double(abs($x - $tx) + abs($y - $ty)) / $dbu}] $name $target_name]
       incr pins
+    }
+    # the tie cell goes to the centre of its ports, inside the core, for legalization
+    if {[llength $copies] > 0 && [llength $ports] > 0} {
+      set core [$block getCoreArea]
+      set box [$tie getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set x [expr {min(max($tx - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max($ty - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      lappend report [format "%s moved to %.1f %.1f um, by its %d ports" $name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $ports]]
     }
   }
   return [list $index $pins $report]
