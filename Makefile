@@ -32,7 +32,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-.PHONY: all synth platform floorplan global_place place cts global_route route eco finish views rules signoff ci ci-function ci-early check check-scan model clean FORCE
+.PHONY: all synth platform floorplan global_place place cts global_route route eco route_check finish views rules signoff ci ci-function ci-early check check-scan model clean FORCE
 all: place
 
 # synthesis
@@ -133,9 +133,18 @@ $(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco
 
 eco: $(BUILD_DIR)/5_2_eco.odb
 
+# design rule check of the routed block, and a route of the nets under its markers
+$(STAMPS)/route_check: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_2_eco.odb $(PLATFORM_DIR)/platform.tcl flow/common.tcl flow/route_check.tcl,$(VDC_THREADS))
+
+$(BUILD_DIR)/5_3_route_check.odb: $(STAMPS)/route_check
+	$(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/5_3_route_check.log > /dev/null
+
+route_check: $(BUILD_DIR)/5_3_route_check.odb
+
 # fill, final database and layout
-$(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_2_eco.odb $(PLATFORM_DIR)/platform.tcl flow/common.tcl flow/finish.tcl flow/stream_gds.py $(VDC_SDC),$(VDC_THREADS))
+$(STAMPS)/finish: $(BUILD_DIR)/5_3_route_check.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_3_route_check.odb $(PLATFORM_DIR)/platform.tcl flow/common.tcl flow/finish.tcl flow/stream_gds.py $(VDC_SDC),$(VDC_THREADS))
 
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log > /dev/null

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $build_dir/5_2_eco.odb 1
+load_stage $build_dir/5_3_route_check.odb 1
 set block [ord::get_db_block]
 
 # fill
