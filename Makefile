@@ -138,7 +138,8 @@ $(STAMPS)/route_check: $(BUILD_DIR)/5_2_eco.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_2_eco.odb $(PLATFORM_DIR)/platform.tcl flow/common.tcl flow/route_check.tcl,$(VDC_THREADS))
 
 $(BUILD_DIR)/5_3_route_check.odb: $(STAMPS)/route_check
-	$(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/5_3_route_check.log > /dev/null
+	VDC_ROUTE_CHECK_STEP=repair $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/5_3_route_check.log > /dev/null
+	VDC_ROUTE_CHECK_STEP=check $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/5_3_route_check_after.log > /dev/null
 
 route_check: $(BUILD_DIR)/5_3_route_check.odb
 

@@ -5,13 +5,18 @@ source [file join [file dirname [info script]] common.tcl]
 # around them (flow/route.tcl), and it can end with no marker of its own where
 # drt::check_drc on the finished wiring finds a spacing error between a trunk wire and a
 # signal wire: in release 1.2's run a corner spacing on M5 between the trunk net
-# clknet_6_47__leaf_clk_regs, at its pin access to a leaf buffer, and the signal net beside
-# it, which sign-off's routing check failed (runs/release_1_2.rst). Here check_drc runs on the
-# whole block, the signal nets in a marker with a trunk net lose their wires, the router lays
-# them again around the held trunks, and check_drc runs once more. Its raw count on the whole
-# block, with the block's own fine gcell grid, also holds markers that sign-off's routing
-# check does not report, so the stage judges nothing: it reports both counts, and sign-off
-# judges the routing.
+# clknet_6_47__leaf_clk_regs, at its pin access to a leaf buffer, and the signal net
+# net28772 beside it, which sign-off's routing check failed (runs/release_1_2.rst). Laid
+# again alone, the router put net28772 back in the same place, so each such marker gets a
+# routing obstruction on its layer, 0.05 um wider than the marker on every side, while the
+# router lays the signal nets of the marker again; the obstructions are then removed.
+# The stage runs in two processes (VDC_ROUTE_CHECK_STEP): repair, which ends with the
+# database, and check, which runs check_drc on the written database again, since in the
+# repair's own process check_drc after the router did not see the marker that it had left.
+# The raw count of check_drc on the whole block, with the block's own fine gcell grid, also
+# holds markers that sign-off's routing check does not report, so the stage judges nothing:
+# it reports the counts, and sign-off judges the routing.
+set step $::env(VDC_ROUTE_CHECK_STEP)
 # the trunk procedures of the route stage; with no step, route.tcl stops after defining them
 set ::env(VDC_ROUTE_STEP) none
 catch {source [file join [file dirname [info script]] route.tcl]}
@@ -20,8 +25,6 @@ foreach name {is_trunk_net trunk_nets wire_digest} {
     error "flow/route.tcl did not define $name"
   }
 }
-read_db $build_dir/5_2_eco.odb
-set block [ord::get_db_block]
 
 # markers of one check_drc report: each as its rule, layer and net names
 proc read_markers {file} {
@@ -40,17 +43,22 @@ proc read_markers {file} {
       if {$name ni $nets} { lappend nets $name }
     }
     set layer ""
-    regexp {on Layer (\S+)} $chunk -> layer
-    lappend markers [list $rule $layer $nets]
+    set box {}
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $chunk \
+           -> x0 y0 x1 y1 layer]} {
+      set box [list $x0 $y0 $x1 $y1]
+    }
+    lappend markers [list $rule $layer $nets $box]
   }
   return $markers
 }
 
-# the signal nets that share a marker with a trunk net
-proc trunk_neighbours {markers} {
+# the trunk markers of one check, as report lines, with the signal nets and the markers
+proc trunk_markers {markers} {
   set block [ord::get_db_block]
+  set lines {}
+  set nets {}
   set found {}
-  set count 0
   foreach marker $markers {
     set trunk 0
     set signals {}
@@ -64,26 +72,44 @@ proc trunk_neighbours {markers} {
       }
     }
     if {$trunk && [llength $signals] > 0} {
-      incr count
+      lappend found $marker
+      lappend lines "  [lindex $marker 0] on [lindex $marker 1] at [lindex $marker 3]: [join [lindex $marker 2] {, }]"
       foreach name $signals {
-        if {$name ni $found} { lappend found $name }
+        if {$name ni $nets} { lappend nets $name }
       }
     }
   }
-  return [list $count $found]
+  return [list $found $nets $lines]
 }
 
+if {$step eq "check"} {
+  read_db $build_dir/5_3_route_check.odb
+  set check_file $report_dir/5_3_check_drc_after.rpt
+  drt::check_drc -output_file $check_file
+  set markers [read_markers $check_file]
+  lassign [trunk_markers $markers] found nets marker_lines
+  set report [open $report_dir/5_3_route_check.rpt a]
+  foreach line [concat [list "check_drc after: [llength $markers] markers on the whole block, [llength $found] of them between a trunk net and a signal net"] $marker_lines] {
+    puts $report $line
+    puts "route check: $line"
+  }
+  close $report
+  exit
+}
+if {$step ne "repair"} {
+  error "VDC_ROUTE_CHECK_STEP is '$step', not repair or check"
+}
+
+read_db $build_dir/5_2_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set lines {}
 set check_file $report_dir/5_3_check_drc_before.rpt
 drt::check_drc -output_file $check_file
 set markers [read_markers $check_file]
-lassign [trunk_neighbours $markers] beside nets
-lappend lines "check_drc before: [llength $markers] markers on the whole block, $beside of them between a trunk net and a signal net"
-foreach marker $markers {
-  if {[lsearch -exact $nets [lindex $marker 2 0]] >= 0 || [lsearch -exact $nets [lindex $marker 2 1]] >= 0} {
-    lappend lines "  [lindex $marker 0] on [lindex $marker 1]: [join [lindex $marker 2] {, }]"
-  }
-}
+lassign [trunk_markers $markers] found nets marker_lines
+lappend lines "check_drc before: [llength $markers] markers on the whole block, [llength $found] of them between a trunk net and a signal net"
+set lines [concat $lines $marker_lines]
 
 set cleared 0
 foreach name $nets {
@@ -96,6 +122,19 @@ foreach name $nets {
 }
 lappend lines "wires cleared on $cleared signal nets: [join $nets {, }]"
 if {$cleared > 0} {
+  set obstructions {}
+  foreach marker $found {
+    set layer [[ord::get_db_tech] findLayer [lindex $marker 1]]
+    if {$layer eq "NULL" || [llength [lindex $marker 3]] != 4} {
+      error "marker without a layer or a box: $marker"
+    }
+    lassign [lindex $marker 3] x0 y0 x1 y1
+    set grow 0.05
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
+      [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
+  }
+  lappend lines "routing obstructions: [llength $obstructions], one a marker"
   set held_before [wire_digest [trunk_nets]]
   file delete -force $report_dir/5_3_route_drc.rpt
   detailed_route -droute_end_iter 20 -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
@@ -104,16 +143,14 @@ if {$cleared > 0} {
     set router [llength [read_markers $report_dir/5_3_route_drc.rpt]]
   }
   lappend lines "router: $router markers"
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   set held_after [wire_digest [trunk_nets]]
   lappend lines "trunk wires: opcodes and checksum $held_before, then $held_after"
   if {$held_after ne $held_before} {
     error "the route check's router changed trunk wires"
   }
-  set check_file $report_dir/5_3_check_drc_after.rpt
-  drt::check_drc -output_file $check_file
-  set markers [read_markers $check_file]
-  lassign [trunk_neighbours $markers] beside nets
-  lappend lines "check_drc after: [llength $markers] markers on the whole block, $beside of them between a trunk net and a signal net"
 }
 if {![design_is_routed]} {
   error "unrouted nets after the route check"
