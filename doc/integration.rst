@@ -10,13 +10,13 @@ copy into ``build/vdc/views/`` from the final database, and the README lists
 them (section Hand-off views).
 
 Figures that depend on a run are collected in tables marked *release run*.
-They come from the release run of release 1.1 (``runs/release_1_1.rst``,
-``make signoff`` from a clean clone of commit 06275c6, whose stage inputs are
-those of release 1.1, commit cf714c4), from its sign-off output, or from the
-hand-off set that ``make views`` wrote from that run's final database, as
-each table says. The tables were read again against that run's output and
-views; where a figure of release 1.0 differs, the text gives both. The README gives the state of sign-off; the open items that
-reach the chip are listed at the end.
+They come from the release run of release 1.2 (``runs/release_1_2.rst``:
+``make signoff`` in one build folder, whose last pass ran from commit
+cf84682, and the release sign-off from «release commit»), from its sign-off
+output, or from the hand-off set that ``make views`` wrote from that run's
+final database, as each table says. Where a figure of release 1.1 differs,
+the text gives both. The README gives the state of sign-off; the open items
+that reach the chip are listed at the end.
 
 Outline
 -------
@@ -98,8 +98,8 @@ die. No wire, via, pin, supply strap, fill or cell shape of the block touches
 one of them. The reserved-track report of the final database
 (``reserved_tracks.rpt``) counts each of these kinds and passes only at zero,
 and the abstract view stops when an M7 shape of the LEF reaches a reserved
-track. Both passed in the release 1.1 run, as in the fourth, seventh and
-ninth passes and the release 1.0 run.
+track. Both passed in the release 1.2 run, as in the fourth, seventh and
+ninth passes and the release 1.0 and 1.1 runs.
 
 The block's own M7 shapes lie on the two tracks between, at x = 0.080 and
 0.144 + 0.192 *n* um. The flow gives them the minimum width of 0.032 um, with
@@ -186,10 +186,10 @@ hclk   FF     43.2 to 50.3 ps         7.1 ps  44.8 ps
 ====== ====== ======================= ======= ================
 
 The registers at the ports lie within 23.4 ps (``clk``, 930 registers) and
-4.4 ps (``hclk``, 84 registers) of that mean at SS. In release 1.1 no register
-gets a later clock than its leaf: the post-route stage met setup without its
-later capture clock (in release 1.0 eight registers inside the block had one,
-exchanging no data with the ports).
+«hclk port» (``hclk``, 84 registers) of that mean at SS. In release 1.2, as in
+release 1.1, no register gets a later clock than its leaf: the post-route
+stage met setup without its later capture clock (in release 1.0 eight
+registers inside the block had one, exchanging no data with the ports).
 
 The port budgets count from the mean arrival at the block's registers. The
 chip therefore balances each of its registers that exchange data with a copy
@@ -270,13 +270,17 @@ the seventh pass's views, where ``scan_en`` ran through a chain of 22
 buffers, 479 ps at SS and 314 ps at FF on the eighth pass's, where it has
 a buffer tree, 457 ps at SS and 292 ps at FF on the ninth pass's and
 the release 1.0 run's, and 461 ps at SS and 296 ps at FF on the release 1.1
-run's (the
-latest check ends at a lane's clock gate; a scan flop's pin may be later by
-at most the difference of the setup times). The tester therefore changes ``scan_en`` at least one shift period before the next
+run's, where the latest check ended at a lane's clock gate. On the release
+1.2 run's views it gave 574.3 ps at SS and 345.2 ps at FF, ending at the
+asynchronous clear of ``axi_arvalid``, which ``scan_en`` reaches through the
+OR with the synchronized reset (a scan flop's pin may be later than the
+latest check by at most the difference of the setup times). The tester
+therefore changes ``scan_en`` at least one shift period before the next
 active edge of either clock.
 
 *Release run*, from ``vdc_scan.def`` (12,777 flops), as in the seventh and
-ninth passes and the release 1.0 and 1.1 runs:
+ninth passes and the release 1.0 and 1.1 runs (the views check counts the
+flops of each chain without its scan muxes):
 
 ======= ========== ======== ==========================================
 clock   flops each output   chains
@@ -420,32 +424,24 @@ The port arcs of the model start or end at registers and pass through no SRAM,
 but the clock insertion inside them shares the tree that drives the SRAM clock
 pins.
 
-Open items of release 1.1
+Open items of release 1.2
 -------------------------
 
 These items of the release run concern the chip. The README lists the whole
 state of sign-off.
 
 - The die is 1.586:1, not the specification's 1.6:1 (section Outline).
-- The RTL whose reset behaviour the interface now describes (handshake
-  outputs low from the assertion of ``rst_n``) is laid out in the release 1.2
-  run, which is not signed off (``runs/release_1_2.rst``). Release 1.1's
-  layout still completes a handshake at the ``clk`` edge after ``rst_n``
-  falls.
-
-- Setup at SS in functional mode holds by +1.52 ps on the worst internal
-  endpoint (``u_tag_pipe.compare_tag[105]``, from a tag memory's read data,
-  so it rests on the memory's typical view; section Estimates).
-  Every port path, every output path and every hold check passes at every
-  corner, and the timing models match the block within 1.8 ps.
+- Setup at SS in functional mode holds by «setup» on the worst endpoint
+  («setup path»). Every hold check passes at every corner, and the timing
+  models match the block within «model worst».
 - The timing models carry the late clock-to-output only, so the model check
   shows the output hold figure without judging it (section Timing model):
   the chip adds 40 ps to the hold requirement of each path from a block
   output, or times the copies flat.
-- Global route overflows by 3,856 edges; detailed routing ends with no
+- Global route overflows by 3,732 edges; detailed routing ends with no
   marker, and routing, DRC on the judged windows and LVS pass.
 
-Both rule reports pass in release 1.1: no block shape lies on a reserved M7
-track, and every clock trunk wire lies on M6 and M7 apart from pin access.
-In release 1.0 the clock-layer report failed with 81 trunk pieces off M6 and
-M7 (``runs/release_1.rst``).
+Both rule reports pass in release 1.2, as in release 1.1: no block shape
+lies on a reserved M7 track, and every clock trunk wire lies on M6 and M7
+apart from pin access. In release 1.0 the clock-layer report failed with 81
+trunk pieces off M6 and M7 (``runs/release_1.rst``).

@@ -16,7 +16,6 @@ source [file join [file dirname [info script]] common.tcl]
 # The raw count of check_drc on the whole block, with the block's own fine gcell grid, also
 # holds markers that sign-off's routing check does not report, so the stage judges nothing:
 # it reports the counts, and sign-off judges the routing.
-set step $::env(VDC_ROUTE_CHECK_STEP)
 # the trunk procedures of the route stage; with no step, route.tcl stops after defining them
 set ::env(VDC_ROUTE_STEP) none
 catch {source [file join [file dirname [info script]] route.tcl]}
@@ -82,7 +81,8 @@ proc trunk_markers {markers} {
   return [list $found $nets $lines]
 }
 
-if {$step eq "check"} {
+set check_step $::env(VDC_ROUTE_CHECK_STEP)
+if {$check_step eq "check"} {
   read_db $build_dir/5_3_route_check.odb
   set check_file $report_dir/5_3_check_drc_after.rpt
   drt::check_drc -output_file $check_file
@@ -96,8 +96,8 @@ if {$step eq "check"} {
   close $report
   exit
 }
-if {$step ne "repair"} {
-  error "VDC_ROUTE_CHECK_STEP is '$step', not repair or check"
+if {$check_step ne "repair"} {
+  error "VDC_ROUTE_CHECK_STEP is '$check_step', not repair or check"
 }
 
 read_db $build_dir/5_2_eco.odb

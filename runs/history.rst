@@ -360,3 +360,7 @@ passed in 11 min 22 s (``release_1_1.rst``). For the release 1.2 run,
 beside that run's clock tree and global route on 12 threads and ``make
 check-mutant``, passed in 24 min 36 s (lock N/A); it was not run alone, and
 not on the commits after 75783e7, which change only records and documents.
+``.ci/run`` on a fresh clone of 6b91562 with an empty HOME (``FLOW_HOME`` and
+``PYTHON_EXE`` passed on) and 8 threads, beside the third pass of the
+release 1.2 run's post-route stages on 12 threads, passed in 26 min 42 s
+(lock N/A). «ci alone»

@@ -1,35 +1,40 @@
 Release 1.2 run
 ===============
 
-``make signoff VDC_THREADS=12`` from a clean clone of commit cda46f3, build
-folder ``/var/cache/vdc/rel12b`` (empty at the start), from 18:27. Its sign-off run began at 21:23. Every stage ran from its inputs, and the clone was not changed while
-it ran. Beside it ran, at times, the function checks of ``signoff`` on 3
-cores, ``make check-mutant`` and a ``.ci/run`` from another clone (section
-CI), which slowed the global placement and the signal route against the
-release 1.1 run.
+The release 1.2 layout holds the asynchronous clear of the port handshake
+flops (commit 35d7b97) on release 1.1's outline (commit cda46f3). The 1.6:1
+die tried first is recorded in ``outline_aspect.rst``.
 
-The run holds the asynchronous clear of the port handshake flops (commit
-35d7b97) on release 1.1's outline (commit cda46f3). The 1.6:1 die tried
-first is recorded in ``outline_aspect.rst``.
+It was built in one build folder, ``/var/cache/vdc/rel12b_build``, from a
+clean clone, in four passes of ``make signoff VDC_THREADS=12``. The first
+ran every stage from an empty folder. Each later pass followed a commit that
+changed only the post-route stages, and the content stamps reran only the
+changed stages and those after them; the stamps of synthesis up to the
+route stage were unchanged, so their databases are the first pass's:
 
-The sign-off run fails two checks, so release 1.2 is not signed off and
-``signoff run --release`` was not run::
+========= ======== ============================================ ===============================
+pass      commit   stages run                                   end
+========= ======== ============================================ ===============================
+1         cda46f3  all, from 18:27                              sign-off failed slew (tie net)
+                                                                and setup at SS by 0.21 ps
+2         c6fa1fa  post-route ECO and later                     ECO route left 86 markers;
+                                                                stopped in the views
+3         6b91562  post-route ECO and later                     sign-off failed routing on one
+                                                                corner spacing; stopped in the
+                                                                own checks
+4         cf84682  route check (new stage) and later, from      «verdict»
+                   01:06
+========= ======== ============================================ ===============================
 
-   FAIL  electrical   7 of 13 items passed, 1603 s
-         fail slew/func/SS: 5 pins over; worst u_mshr.axi_arvalid$_DFFE_PN0P_/SETN 0.6969 ns (at most 0.32), scan_mux_8_241/B1 0.6925 ns (at most 0.32)
-   FAIL  slack        44 of 45 items passed, 1609 s
-         fail setup/func/SS: -0.00021 ns (at least 0), vo_ready to u_output.vo_data[380]$_DFFE_PP_/D; 2 of 26812 endpoints miss, by 0.00029 ns in all
+Beside the passes ran, at times, the function checks of ``signoff`` on 3
+cores, ``make check-mutant`` and ``.ci/run`` from other clones (section CI).
 
-The slew items fail alike at every corner in both modes. Every other check
-that had reported when this record was written passed: size, structure,
-design, bench (16 of 16, with the new reset checks), placement, equiv,
-crossings (9 of 9), coverage, mutants, gatesim (24 of 24), lvs, rtl, power,
-grid, drc, parasitics, macros, corners, exceptions (3 of 3), clocks (16 of
-16), constrained (19 of 19), sdc (21 of 21) and ir (2 of 2). Both rule
-reports passed on the final database (364 trunk nets on M6 and M7 apart
-from pin access). The checks still running when this record was committed
-(routing, goals, record and the rest), the project's own checks and the
-make target's exit status were not read.
+«release paragraph»
+
+Sign-off
+--------
+
+«signoff section»
 
 Stages
 ------
@@ -40,7 +45,8 @@ TNS in ns. The end times are those of each stage's database:
 ======================== ======= ======== ======== ======= ==============================
 stage                    ended   setup    TNS      hold    other
 ======================== ======= ======== ======== ======= ==============================
-synthesis                18:31
+synthesis                18:31                             86,491 cells in sign-off's
+                                                           count
 floorplan, scan          18:34                             16 chains
 placement, repaired      19:01   -24.7    -1.77    n/a     87,031 cells, 50.7%
 clock tree, hold repair  19:14   -8.7     -0.09    +4.8
@@ -55,11 +61,20 @@ trunk repair             19:57                             those 2 nets again wi
                                                            0 markers, 0 nets left
 signal route             20:45                             43 min 9 s, 0 markers; trunk
                                                            wires unchanged
-post-route repair        21:14   +0.2              +5.8    extracted: -25.3 before, hold
-                                                           -4.7 before; 20 cells added,
-                                                           279 cells to SLVT (6.94%), no
-                                                           later capture clock; route of
-                                                           36 nets
+post-route repair        23:38   +5.6              +5.8    pass 3; extracted: -25.3
+                                                           before, hold -4.7 before;
+                                                           slew violators 18 before, 0
+                                                           after; 4 tie cells, 24 cells
+                                                           added, 450 cells to SLVT
+                                                           (7.11%), no later capture
+                                                           clock
+post-route route         23:56                             pass 3; 41 nets, 0 markers, no
+                                                           pin-access restart
+route check              01:21                             pass 4; check_drc 395 markers
+                                                           raw, 2 beside a trunk; 2 nets
+                                                           laid again, 0 router markers,
+                                                           392 raw after, 0 beside a trunk
+«later stages»
 ======================== ======= ======== ======== ======= ==============================
 
 The route stage's checks printed::
@@ -71,41 +86,155 @@ The route stage's checks printed::
    trunk wires after the signal route: opcodes and checksum 189840 e4402056ff71facce8c763f34e1d81ce, 364 FIXED
    router violations: 0
 
-The post-route stage's report::
+First pass: what failed
+-----------------------
 
-                                  before   repaired
-   setup slow wns (ps)             -25.3        0.2
-   hold fast wns (ps)               -4.7        5.8
-   max slew violators slow            18          5
+The first pass's sign-off failed two checks::
 
-What moved. The netlist differs from release 1.1's only by the four
-handshake flops, now DFFASRHQNx1 cells behind scan muxes, and the OR of the
-synchronized reset with ``scan_en`` that clears them. Their recovery check
-on ``clk`` had +82 ps at placement, through the reset's fan-out tree. The
-placement differs throughout: the tree stage ended 11 ps better than in
-release 1.1 and the global route 3 ps worse, with TNS six times larger.
+   FAIL  electrical   7 of 13 items passed, 1603 s
+         fail slew/func/SS: 5 pins over; worst u_mshr.axi_arvalid$_DFFE_PN0P_/SETN 0.6969 ns (at most 0.32), scan_mux_8_241/B1 0.6925 ns (at most 0.32)
+   FAIL  slack        44 of 45 items passed, 1609 s
+         fail setup/func/SS: -0.00021 ns (at least 0), vo_ready to u_output.vo_data[380]$_DFFE_PP_/D; 2 of 26812 endpoints miss, by 0.00029 ns in all
 
-Causes
-------
+The slew items failed alike at every corner in both modes.
 
 Slew. Synthesis maps every constant to one tie cell (``hilomap
 -singleton``), and that net also holds the SETN pins of every flop with an
 asynchronous reset and the scan mux on ``axi_rready``'s constant D. Before
-this change those were only the two reset synchronizer flops, beside the
-tie cell. Now the net runs from the tie cell at (240, 8) um to the
-handshake flops at (144, 116), (201, 86) and (257, 77), and a TIEHI cannot
-drive that wire within 320 ps. The five pins are the SETN pins of
-``axi_arvalid``, ``axi_rready``, ``vo_valid`` and ``vi_ready`` and the B1
-pin of ``scan_mux_8_241``. The flow's repair skips tie nets, and the
-post-route stage left these five (18 slew violators before it, 5 after). The
-net never switches, but the check counts it. The fix is a tie cell beside
-each of these loads, in synthesis or after scan stitching, and a new run.
+the reset change those were only the two reset synchronizer flops. Now the
+net ran from the tie cell at (240, 8) um to the handshake flops at (144,
+116), (201, 86) and (257, 77), and a TIEHI cannot drive that wire within
+320 ps. The flow's repair skips tie nets, and the post-route stage left the
+five pins (18 slew violators before it, 5 after).
 
-Setup. The post-route stage ended at +0.2 ps on its own extraction; the
-sign-off extraction gives -0.21 ps on two endpoints of the result register,
-from ``vo_ready``. The margin that the post-route stage leaves is smaller
-than the difference between the two extractions.
+Setup. The post-route stage ended at +0.2 ps on its own extraction, taken
+before its changes; sign-off's extraction gave -0.21 ps on two endpoints of
+the result register, from ``vo_ready``. The stage aimed its threshold-voltage
+swaps at 0 ps, a smaller margin than the difference between the two
+extractions.
 
-Not done: the tie-cell fix and a new run, the release sign-off, and the
-trials ``flow/trials/trunk_wires_kept.tcl`` and ``access_lengths.sh`` on this
-run's databases.
+Post-route changes
+------------------
+
+Commit c6fa1fa, in the post-route stage (``flow/eco.tcl``):
+
+- Each cell pin more than 20 um from its tie cell moves to a new tie cell of
+  the same master, placed at the pin's cell and legalized with the ECO's
+  other cells, shared by the pins of that net within 20 um of it.
+- The threshold-voltage swaps aim at 5 ps of setup slack at SS instead of
+  0 ps.
+
+Pass 2 split the tie net so, with the four ports left on the synthesis tie
+cell at (240, 8) um. The net from it to its ports on the north edge (x 139
+to 140 um) was laid again, and the incremental global route gave it one M5
+guide from y 7 to 172 um at x 142 um, through the lane band and beside the
+west pins of ``u_bank[1].u_tag.u_macro`` (x 144.774 um). The ECO route
+restarted twice on pins of that memory without an access point (DRT-1231,
+``rd_out[0]`` and ``rd_out[1]``) and ended with 86 markers; that net is named
+22 times in their report. The pass was stopped.
+
+Commit 6b91562:
+
+- A tie net with ports keeps them, and its tie cell moves to their centre:
+  ``_155295_`` went to (139.5, 173.9) um, in the channel between the two tag
+  memories, and the 20 um count from there.
+- The ECO's legalization frees a cell that the ECO moved as well as added or
+  resized ones.
+- The tie report names the new cell of each pin.
+- Where the router ends with markers, the signal nets under them lose their
+  wires and the router runs again, twice at most. Pass 3 had no marker, so
+  this did not run.
+
+Pass 3's post-route report::
+
+                                  before   repaired
+   setup slow wns (ps)             -25.3        5.6
+   hold fast wns (ps)               -4.7        5.8
+   max slew violators slow            18          0
+   instances                      101813     101837
+   cells added: 24
+   tie cells added: 4, for 8 pins
+     tie_split_0 (TIEHIx1_ASAP7_75t_L) at 143.0 7.6 um for the net axi_arburst[0]
+       scan_mux_1_568/B1, 172.1 um from _155295_, to tie_split_0
+     tie_split_1 (TIEHIx1_ASAP7_75t_L) at 146.4 115.8 um for the net axi_arburst[0]
+       scan_mux_8_241/B1, 67.2 um from _155295_, to tie_split_1
+       u_core_reset.rst_n_out$_DFF_PN0_/SETN, 173.1 um from _155295_, to tie_split_0
+       u_core_reset.stage1$_DFF_PN0_/SETN, 172.3 um from _155295_, to tie_split_0
+       u_mshr.axi_arvalid$_DFFE_PN0P_/SETN, 65.9 um from _155295_, to tie_split_1
+       u_mshr.axi_rready$_DFF_PN0_/SETN, 67.9 um from _155295_, to tie_split_1
+     tie_split_2 (TIEHIx1_ASAP7_75t_L) at 257.4 77.5 um for the net axi_arburst[0]
+       u_output.vo_valid$_DFFE_PN0P_/SETN, 216.9 um from _155295_, to tie_split_2
+     tie_split_3 (TIEHIx1_ASAP7_75t_L) at 201.2 85.9 um for the net axi_arburst[0]
+       u_request.vi_ready$_DFF_PN0_/SETN, 152.4 um from _155295_, to tie_split_3
+     _155295_ moved to 139.5 173.9 um, by its 4 ports
+   cells moved to SLVT: 450
+   capture clock buffers: 0
+   SLVT share: 7.11%
+   nets to route: 41
+   cells moved for pin access: 0
+   wires cleared for pin access: 0 nets
+   router runs again for markers: 0, wires cleared on 0 signal nets
+   router violations: 0
+
+The distances are from the centre of the tie cell's ports. The swaps took
+five rounds (147 endpoints under 5 ps in the first, 432 cells; the
+worst slack went -4.2, +1.7, +3.0, +3.1, +5.6 ps).
+
+Pass 3's sign-off passed electrical (13 of 13) and slack (45 of 45, setup
++5.1 ps at SS) and failed one check::
+
+   FAIL  routing      5 of 6 items passed, 3088 s
+         fail rules/Corner_Spacing/M5: 1 in .../signoff/vdc-make/routing/violations.txt: clknet_6_47__leaf_clk_regs and net28772 at 274.068 76.411 um
+
+Every other check passed (26 in all). ``drt::check_drc`` on the whole
+routed database of the route stage, before the ECO, found the same marker,
+so the signal route made it and the router's own count (0) did not show it.
+``clknet_6_47__leaf_clk_regs`` is a trunk net, which the signal route holds
+as FIXED wiring, and the marker lies at its pin access to the leaf buffer
+``clkbuf_leaf_356_clk_regs``; ``net28772`` runs from an inverter to the
+output buffer ``output28773``. The same check on the whole block reports
+395 markers in all, most of them ones that sign-off's routing check, which
+checks the block in tiles at three grid offsets, does not report, so the raw
+count is no measure of the routing.
+
+Commit cf84682 adds the route check stage (``flow/route_check.tcl``, between
+the post-route stage and fill): ``drt::check_drc`` on the whole block; the
+signal nets that share a marker with a trunk net lose their wires and are
+laid again with the trunks held, whose digest must not change; the check
+runs again. It judges nothing and reports both raw counts. Pass 4::
+
+   check_drc before: 395 markers on the whole block, 2 of them between a trunk net and a signal net
+     Corner Spacing on M5: net28772, clknet_6_47__leaf_clk_regs
+     Lef58EolKeepOut on M4: net28898, clknet_6_32__leaf_clk_regs
+     Min Width on M4: net28898
+   wires cleared on 2 signal nets: net28772, net28898
+   router: 0 markers
+   trunk wires: opcodes and checksum 189840 e4402056ff71facce8c763f34e1d81ce, then 189840 e4402056ff71facce8c763f34e1d81ce
+   check_drc after: 392 markers on the whole block, 0 of them between a trunk net and a signal net
+
+«pass 4 results»
+
+Trunk wires after the route stage
+---------------------------------
+
+«trunk wires»
+
+Read-only sessions
+------------------
+
+«read-only»
+
+CI
+--
+
+«ci»
+
+Layout
+------
+
+.. image:: release_1_2.png
+
+The final database, cropped to the die and the legend: the ten SRAMs in
+blue, registers coloured by unit as the legend gives, other cells grey,
+drawn by ``flow/layout_boxes.tcl`` and ``runs/readme_picture.py``.
+«picture note»

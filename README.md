@@ -15,30 +15,32 @@ The specification, interface, design review and integration notes are in
 
 ![final layout of the release 1.2 run](runs/release_1_2.png)
 
-The final database of the release 1.2 run, which is not signed off
-(`runs/release_1_2.rst`, drawn by
+The final database of the release 1.2 run (`runs/release_1_2.rst`, drawn by
 `runs/readme_picture.py`): the ten SRAMs in blue along the north edge,
 registers coloured by unit as the legend gives, other cells grey.
 
 ## Releases
 
-- **1.2 run, not signed off** (commit cda46f3 for the layout, the records
-  at the commit that adds `runs/release_1_2.rst`). The handshake outputs of
-  the core's ports (`vi_ready`, `vo_valid`, `axi_arvalid`, `axi_rready`) now
-  clear as soon as `rst_n` falls, so no group, result beat or read address is
-  transferred at the next `clk` edge; the testbench's core reset test fails
-  on release 1.1's RTL and passes on this one. The outline stays release
-  1.1's die, whose 1.586:1 misses the specification's 1.6:1 and is listed as
-  open: a 1.6:1 die of the same area missed setup by 116 ps after placement
-  (`runs/outline_aspect.rst`; its flow is commit 35d7b97, outside the
-  release). One `make signoff` on 12 threads from a clean clone of cda46f3
-  failed sign-off on two checks (`runs/release_1_2.rst`): slew on the one
-  tie-cell net that now reaches the four handshake flops' SETN pins (5 pins at
-  up to 0.70 ns against 0.32), and setup at SS by -0.21 ps on two result
-  register endpoints from `vo_ready`. Every other check that reported passed.
-- **1.1**, commit cf714c4, the last signed-off release: SIGNOFF PASS with
-  `--release`, both rule reports passing (`runs/release_1_1.rst`). It still
-  transfers a handshake at the `clk` edge after `rst_n` falls.
+- **1.2**, commit «release commit», the signed-off release: SIGNOFF PASS with
+  `--release`, both rule reports and the project's own checks passing
+  (`runs/release_1_2.rst`). The handshake outputs of the core's ports
+  (`vi_ready`, `vo_valid`, `axi_arvalid`, `axi_rready`) clear as soon as
+  `rst_n` falls, so no group, result beat or read address is transferred at
+  the next `clk` edge; the testbench's core reset test fails on release 1.1's
+  RTL and passes on this one. The layout was built in one build folder by
+  `make signoff` on 12 threads: every stage from commit cda46f3, then the
+  post-route stages again after three flow changes, the last at commit
+  cf84682 (the stages before them were unchanged). The post-route stage now
+  gives each constant pin far from its tie cell a tie cell of its own, and
+  aims its threshold-voltage swaps at 5 ps of setup slack; a new route check
+  stage lays again the signal nets that `drt::check_drc` finds too close to a
+  clock trunk. The outline stays release 1.1's die, whose 1.586:1 misses the
+  specification's 1.6:1 and is listed as open: a 1.6:1 die of the same area
+  missed setup by 116 ps after placement (`runs/outline_aspect.rst`; its flow
+  is commit 35d7b97, outside the release).
+- **1.1**, commit cf714c4: SIGNOFF PASS with `--release`, both rule reports
+  passing (`runs/release_1_1.rst`). It transfers a handshake at the `clk`
+  edge after `rst_n` falls.
 - **1.0**, commit 079ba67: SIGNOFF PASS with `--release`
   (`runs/release_1.rst`), with the clock-layer rule report failing (81 trunk
   pieces off M6 and M7). Its figures, notes and the pass-by-pass history are
@@ -46,86 +48,15 @@ registers coloured by unit as the legend gives, other cells grey.
 
 ## Targets and results
 
-Figures of the release 1.1 run `rel_1_1` (make signoff from 06275c6, sign-off
-from cf714c4; `runs/release_1_1.rst`), the last signed-off layout. The
-release 1.2 run's figures are in `runs/release_1_2.rst`: setup at SS -0.21 ps
-after +0.2 ps in the post-route stage, hold +5.8 ps in the flow, 5 slew
-misses, overflow 3,732 edges, router 0 markers. Earlier runs are listed in
-`runs/runs.rst`.
+Figures of the release 1.2 run `rel_1_2` (make signoff in one build folder,
+last from cf84682, sign-off with `--release` from «release commit»;
+`runs/release_1_2.rst`). Earlier runs are listed in `runs/runs.rst`.
 
-| target | specification | release 1.1 |
-|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | setup +1.52 ps in functional mode (worst `u_tag_pipe.compare_tag[105]`, from a tag memory's read data); TT +110.7 ps, FF +158.9 ps |
-| core clock by stage | 943 ps | -18.4 ps placed, -19.9 after the tree, -23.7 after global route and on extracted parasitics, +1.5 after the post-route stage |
-| scan shift | 100 MHz | setup +4.65 ns and hold +8.8 ps at SS in `shift` mode |
-| hold | 0 ps at FF | +6.7 ps at FF, the worst at any corner in both modes |
-| uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 |
-| outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | **die 1.586:1 (open)**, core 1.601:1, 48.14% (die 279.442 x 176.151 um, 49,224 um2) |
-| size | 90,000 cells planned, at most 135,000 | 86,436 synthesized (sign-off's count), 96,149 standard cells in the final database |
-| signal and supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 |
-| global route overflow | none | **3,856 edges (open)** |
-| detailed route | clean | 0 markers; routing 0 violations, 0 shorts, 0 opens of 97,743 signal nets |
-| reserved M7 tracks | no block shape | report PASS |
-| clock wire above leaf buffers | M6 and M7 only | report PASS: all trunk wire of 338 nets on M6 and M7 apart from pin access within 1 um of a pin (81 pieces off them in release 1.0) |
-| core clock skew | 80 ps | own check 69.3 ps at SS, 43.2 ps at FF over 12,700 sinks; port-register skew 23.4 ps at SS (at most 47.2) |
-| clock slew | 60 ps at TT | 45.5 ps, 0 of 12,777 clock pins over |
-| slew, capacitance | Liberty limits | 0 pins over at any corner in either mode |
-| SLVT share | at most 32% | 6.02% (5,786 of 96,149 cells) |
-| static IR drop | at most 2% per rail | VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV) |
-| hit latency, throughput | at most 14 cycles, `LANES` vertices a cycle | 12 cycles; 3,600 vertices in 1,200 cycles at 3 lanes |
-| testbench, mutants, coverage | sign-off's bars | bench 16 of 16; mutants 100%, control 95% (19 of 20); lines 100%, branches 99.74% |
-| gate-level simulation, equivalence | sign-off's bars | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 |
-| DRC, LVS | SIGNOFF PASS | DRC 0 on the 101 of 504 windows that the deck runs; LVS 7 of 7 |
-| timing models | within 5 ps (integration notes) | `make check-model` PASS, largest judged difference 1.8 ps |
-| power | estimate | 130.0 mW at TT on the testbench's workload, 84.9 mW of it in the memories |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in `make signoff` (28 pass); **SIGNOFF PASS** with `--release` (29 pass) |
+«targets table»
 
 ## Closed and open
 
-Closed in release 1.1: every target in the table except the overflow and the
-die's aspect (listed as open since), every
-check of `signoff`, the project's own checks (`make checks`: reset X, scan
-shift through 16 chains of 12,777 flops, clock skew, SLVT share, outline,
-timing models), both rule reports, and the design review's items except R4.
-The surviving control mutant is proven equal at the
-ports by `make check-mutant`, run again on commit 75783e7 after the reset
-change (PASS, once its models connect the new `port_rst_n`). The RTL is
-frozen at f5259e4 with six changes after freeze, each with its reason
-(`runs/history.rst`).
-
-Open, with figure and cause:
-
-- **Release 1.2 not signed off**: the 1.2 run's sign-off fails slew on the
-  constant net of the asynchronous flops' SETN pins and setup at SS by
-  0.21 ps (`runs/release_1_2.rst`). The fix named there (a tie cell beside
-  each such pin) and a new run are not done.
-- **Outline aspect**: the die is 1.586:1 against 1.6:1 (`outline_aspect` in
-  `signoff/pending`; the floorplan check reports it as open while that row
-  stands).
-- **Global route overflow**, 3,856 edges (design review R4, the project's row
-  in `signoff/pending`; no check of `signoff` judges it). Two thirds lay in
-  the lane band in the fifth pass, where the memory row's read and fill buses
-  meet the crossbar and the lanes. Detailed routing ends with no marker in
-  spite of it. Three attempts missed (`runs/history.rst`).
-- **Setup margin at SS** is thin (+1.52 ps), so any change before the
-  post-route stage needs a new full pass and sign-off.
-- **Timing models' hold on outputs**: the models carry the late clock-to-output
-  only, so `make check-model` shows the output hold figure without judging it
-  (overstated by up to about 38 ps at SS and 19 ps at FF, on `scan_out[4]`;
-  37.2 and 19.1 ps in release 1.1). The chip adds 40 ps to the hold
-  requirement of each path from a block output, or times the copies flat
-  (integration notes, section Timing model).
-- **Estimates**: power, IR drop and every path through an SRAM rest on the
-  memories' typical views. DRC runs on the 101 of 504 windows that `signoff`
-  draws; LVS traces metal to the cells' pins, the memories as LEF pins.
-- The clock-layer report takes a trunk piece below M6 as pin access when it
-  lies within 1 um of a pin of its own net, whatever its length: 26 of the
-  7,452 such pieces in release 1.1 are longer than 1 um, up to 2.448 um
-  (`flow/trials/access_lengths.sh`). The five longest join two pins of their
-  net about 2 um apart on M3 or M4; the other 21 were not read.
-- The flow checks that the signal route keeps the trunk wires; that the
-  post-route stage and fill keep them too was measured once, on the release
-  1.1 run, by `flow/trials/trunk_wires_kept.tcl`, not by the flow.
+«closed and open»
 
 ## Hand-off views
 
@@ -150,7 +81,7 @@ Open, with figure and cause:
 |---|---|
 | `make -j2 ci` | the test command, which `.ci/run` runs on 8 threads: `signoff` function checks beside the flow through global placement, then `signoff --early` and the floorplan and scan checks |
 | `make signoff` | a clean checkout to GDS, the views, `signoff run signoff/vdc.toml --record`, the rule reports and own checks |
-| `make place`, `make finish` | the flow through placement; clock tree, routing, post-route repair, fill and GDS |
+| `make place`, `make finish` | the flow through placement; clock tree, routing, post-route repair, route check, fill and GDS |
 | `make check-mutant`, `make model` | the surviving mutant's equivalence proof; the cache protocol models (outside CI) |
 
 Build output goes to `build/`, which may be a link to a cache folder; a stage
