@@ -10,11 +10,14 @@ copy into ``build/vdc/views/`` from the final database, and the README lists
 them (section Hand-off views).
 
 Figures that depend on a run are collected in tables marked *release run*.
-They come from the release run of release 1.2 (``runs/release_1_2.rst``:
-``make signoff`` in one build folder, whose last pass ran from commit
-cf84682, and the release sign-off from «release commit»), from its sign-off
-output, or from the hand-off set that ``make views`` wrote from that run's
-final database, as each table says. Where a figure of release 1.1 differs,
+They come from the release 1.2 run (``runs/release_1_2.rst``, passes of
+``make signoff`` in one build folder): from the sign-off output, own checks
+and hand-off set of its fourth pass (commit cf84682), as each table says.
+Its fifth pass (commit 4ee172d) laid two signal nets again beside a clock
+trunk, and none of these figures was measured on it. The release 1.2 layout
+is not signed off: sign-off's routing check fails on one marker (section
+Open items). Release 1.1's figures, of the last signed-off layout, are in
+``runs/release_1_1.rst``. Where a figure of release 1.1 differs,
 the text gives both. The README gives the state of sign-off; the open items
 that reach the chip are listed at the end.
 
@@ -135,7 +138,7 @@ between that limit and the block's own drop, at the M9 pins of each copy and
 at the same workload.
 
 *Release run*, sign-off run (``build/signoff/vdc-make``), static drop at the
-typical corner and 0.7 V (the same figures as in release 1.0):
+typical corner and 0.7 V (the same figures as in releases 1.0 and 1.1):
 
 ==== ============ ============================= ============================
 rail limit        drop inside the block          left for the chip's grid
@@ -153,12 +156,12 @@ the typical corner on the testbench's workload, with ``clk`` at 943 ps and
 ========== =========== ===================================================
 one copy   four copies item
 ========== =========== ===================================================
-45.1 mW    180.4 mW    standard cells
+45.4 mW    181.4 mW    standard cells
 30.9 mW    123.8 mW    SRAM macros, as their typical Liberty views give it
 54.0 mW    216.0 mW    SRAM macros, as the specification assumes (6 mW a
                        data macro, 3 mW a tag macro)
-130.0 mW   520.1 mW    total
-186 mA     743 mA      current at 0.7 V
+130.3 mW   521.1 mW    total
+186 mA     745 mA      current at 0.7 V
 ========== =========== ===================================================
 
 Clocks
@@ -179,14 +182,14 @@ parasitics, and the mean arrival at the registers from the sign-off run:
 clock  corner insertion, earliest to  skew    mean at the
               latest                          registers
 ====== ====== ======================= ======= ================
-clk    SS     321.3 to 390.6 ps       69.3 ps 348.8 ps
-clk    FF     190.2 to 233.4 ps       43.2 ps 200.3 ps
-hclk   SS     79.2 to 87.2 ps         8.0 ps  79.0 ps
-hclk   FF     43.2 to 50.3 ps         7.1 ps  44.8 ps
+clk    SS     338.8 to 400.1 ps       61.3 ps 354.1 ps
+clk    FF     186.7 to 231.7 ps       45.0 ps 201.5 ps
+hclk   SS     82.0 to 88.3 ps         6.3 ps  81.6 ps
+hclk   FF     44.5 to 49.7 ps         5.2 ps  45.7 ps
 ====== ====== ======================= ======= ================
 
-The registers at the ports lie within 23.4 ps (``clk``, 930 registers) and
-«hclk port» (``hclk``, 84 registers) of that mean at SS. In release 1.2, as in
+The registers at the ports lie within 21.1 ps (``clk``, 930 registers) and
+3.2 ps (``hclk``, 83 registers) of that mean at SS. In release 1.2, as in
 release 1.1, no register gets a later clock than its leaf: the post-route
 stage met setup without its later capture clock (in release 1.0 eight
 registers inside the block had one, exchanging no data with the ports).
@@ -197,7 +200,7 @@ chip therefore balances each of its registers that exchange data with a copy
 copy's clock pin plus the mean insertion, not against the clock pin itself.
 In the chip's clock tree synthesis the ``clk`` and ``hclk`` pins of each copy
 are sinks with the mean insertion as their pin delay. The insertion falls from
-349 ps at SS to 200 ps at FF, and a chip tree of other cells and wires scales
+354 ps at SS to 202 ps at FF, and a chip tree of other cells and wires scales
 differently, so the chip checks setup and hold at both corners. The copies
 exchange no signal with each other and need no balance between them beyond
 what the chip's own logic asks.
@@ -382,16 +385,16 @@ figure:
      - 0.0 ps
      -
    * - late clock-to-output, 485 ports
-     - 1.8 ps
-     - 1.5 ps
-     - ``axi_araddr[18]``
+     - 1.3 ps
+     - 1.1 ps
+     - ``vo_data[237]``
    * - output hold, largest overstatement, not judged
-     - 37.2 ps
-     - 19.1 ps
+     - 27.9 ps
+     - 14.2 ps
      - ``scan_out[4]``
 
-The check passes at both corners (in release 1.0 with 1.4 ps at FF and an
-output hold overstatement of 37.7 and 19.4 ps). In the fourth pass it failed on the
+The check passes at both corners (in release 1.1 with 1.8 and 1.5 ps on
+``axi_araddr[18]`` and an output hold overstatement of 37.2 and 19.1 ps). In the fourth pass it failed on the
 clock-to-output (16.3 ps at SS on 7 ports, 18.8 ps at FF on 23), because the
 model's clock-to-output table is indexed by the load at the pin but cannot
 hold the resistance of the block's own wire between an output driver and its
@@ -430,10 +433,14 @@ Open items of release 1.2
 These items of the release run concern the chip. The README lists the whole
 state of sign-off.
 
+- The layout is not signed off: sign-off's routing check finds one corner
+  spacing on M5 at (274.068, 76.411) um, between a clock trunk's via to M6
+  and a via of the signal net ``net28772`` (``runs/release_1_2.rst``). Every
+  other check passes.
 - The die is 1.586:1, not the specification's 1.6:1 (section Outline).
-- Setup at SS in functional mode holds by «setup» on the worst endpoint
-  («setup path»). Every hold check passes at every corner, and the timing
-  models match the block within «model worst».
+- Setup at SS in functional mode holds by +5.15 ps on the worst endpoint
+  (``u_mshr.axi_araddr[24]``, from ``axi_arready``). Every hold check passes
+  at every corner, and the timing models match the block within 1.3 ps.
 - The timing models carry the late clock-to-output only, so the model check
   shows the output hold figure without judging it (section Timing model):
   the chip adds 40 ps to the hold requirement of each path from a block

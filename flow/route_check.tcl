@@ -10,6 +10,8 @@ source [file join [file dirname [info script]] common.tcl]
 # again alone, the router put net28772 back in the same place, so each such marker gets a
 # routing obstruction on its layer, 0.05 um wider than the marker on every side, while the
 # router lays the signal nets of the marker again; the obstructions are then removed.
+# In release 1.2's fifth pass the router put net28772 back in the same place under its
+# obstruction too, and the marker stayed; why is not known (runs/release_1_2.rst).
 # The stage runs in two processes (VDC_ROUTE_CHECK_STEP): repair, which ends with the
 # database, and check, which runs check_drc on the written database again, since in the
 # repair's own process check_drc after the router did not see the marker that it had left.

@@ -6,7 +6,8 @@ flops (commit 35d7b97) on release 1.1's outline (commit cda46f3). The 1.6:1
 die tried first is recorded in ``outline_aspect.rst``.
 
 It was built in one build folder, ``/var/cache/vdc/rel12b_build``, from a
-clean clone, in four passes of ``make signoff VDC_THREADS=12``. The first
+clean clone, in four passes of ``make signoff VDC_THREADS=12`` and a fifth
+of ``make views VDC_THREADS=12``. The first
 ran every stage from an empty folder. Each later pass followed a commit that
 changed only the post-route stages, and the content stamps reran only the
 changed stages and those after them; the stamps of synthesis up to the
@@ -22,19 +23,83 @@ pass      commit   stages run                                   end
 3         6b91562  post-route ECO and later                     sign-off failed routing on one
                                                                 corner spacing; stopped in the
                                                                 own checks
-4         cf84682  route check (new stage) and later, from      «verdict»
-                   01:06
+4         cf84682  route check (new stage) and later, from      sign-off failed routing on the
+                   01:06                                        same corner spacing; own
+                                                                checks and rule reports pass
+5         4ee172d  route check and later, from 02:53, up to     the marker stayed; no sign-off
+                   the views                                    run
 ========= ======== ============================================ ===============================
 
 Beside the passes ran, at times, the function checks of ``signoff`` on 3
 cores, ``make check-mutant`` and ``.ci/run`` from other clones (section CI).
 
-«release paragraph»
+Commit 4ee172d differs from ce593d4, whose route check first stopped on a
+script error (its step variable was overwritten by ``flow/route.tcl``), only
+by that fix and by drafts of these documents. Commit f8a9e28 adds
+``runs/signoff.csv`` from the fourth pass's ``--record``; the release
+sign-off was to compare the fifth pass's figures with it (``record``, within
+2%); it was not run, since the fifth pass kept the marker.
 
 Sign-off
 --------
 
-«signoff section»
+Pass 4's ``make signoff`` (``signoff run signoff/vdc.toml --record`` in the
+clone, where lock is N/A since no lock folder lies beside it) said::
+
+   SIGNOFF FAIL vdc (not signed off): 26 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  routing      5 of 6 items passed, 3006 s
+         fail rules/Corner_Spacing/M5: 1 in .../signoff/vdc-make/routing/violations.txt: clknet_6_47__leaf_clk_regs and net28772 at 274.068 76.411 um
+
+Every other check passed. Figures of pass 4
+(``build/signoff/vdc-make/report.json``):
+
+- setup at SS +5.15 ps (``axi_arready`` to ``u_mshr.axi_araddr[24]``), TT
+  +97.1 ps, FF +143.4 ps; hold +9.1 ps at SS, +6.2 ps at TT, +5.8 ps at FF,
+  the same in shift mode; scan shift setup +4.64 ns at SS;
+- clocks 16 of 16: slew at TT 35.1 ps (limit 60), port-register skew
+  21.1 ps at SS (limit 47.2, 930 registers) and 3.2 ps on ``hclk`` (83
+  registers), mean arrival of ``clk`` 354.1 ps at SS, 255.7 ps at TT,
+  201.5 ps at FF, of ``hclk`` 81.6 ps at SS and 45.7 ps at FF; clock skew
+  59.0 ps in sign-off's figure;
+- electrical 13 of 13: 0 pins over at any corner in either mode, worst slew
+  302 ps at SS (limit 320), worst capacitance 17.4 fF (limit 23.04);
+- IR drop VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag
+  memory; power 130.3 mW at TT on the workload, 84.9 mW of it in the
+  memories;
+- routing: 0 shorts, 0 opens of 97,729 signal nets, 0 nets above M7,
+  883,362 um of wire, and the one corner spacing; DRC 0 on the 101 of 504
+  windows that the deck runs; LVS 7 of 7;
+- bench 16 of 16, hit latency 12, 3,600 vertices in 1,200 cycles at 3
+  lanes; coverage lines 100%, branches 99.74%; mutants 100%, control 95%;
+  gate-level simulation 24 of 24; equivalence 6 of 6; rtl 7 of 7;
+  crossings 9 of 9;
+- size: 86,491 cells in sign-off's count of the synthesized netlist, 96,135
+  standard cells placed in the final database; die 49,224 um2.
+
+Pass 4's rule reports and own checks (``make rules``, ``make checks``,
+``CHECKS PASS``)::
+
+   PASS: no block shape on reserved M7 tracks in build/vdc/6_final.odb
+   PASS: all trunk wire of 364 nets on M6-M7 apart from pin access in build/vdc/6_final.odb
+   RESET_X PASS: control outputs known in 948 clk and 357 hclk samples after reset
+   SCAN_SHIFT PASS: 16 chains, 12777 flops, 911 shift cycles at 100 MHz, every bit at scan_out after its chain length
+   SKEW PASS clk slow: skew 61.3 ps over 12700 sinks, latency 338.8 to 400.1 ps, 1988 tree buffers, limit 80.0 ps
+   SKEW INFO hclk slow: skew 6.3 ps over 87 sinks, latency 82.0 to 88.3 ps, 9 tree buffers
+   SKEW PASS clk fast: skew 45.0 ps over 12700 sinks, latency 186.7 to 231.7 ps, 1988 tree buffers, limit 80.0 ps
+   SKEW INFO hclk fast: skew 5.2 ps over 87 sinks, latency 44.5 to 49.7 ps, 9 tree buffers
+   SLVT PASS: 6838 of 96135 standard cells are SLVT (7.11%, limit 32%) in build/vdc/6_final.odb
+   OUTLINE PASS: utilization and die aspect at the start of placement within bounds or listed as open, outline of build/vdc/6_final.odb recorded
+   MODEL_CHECK PASS: the slow and fast timing models of build/vdc/views match the flat netlist
+
+The model check's largest judged difference is 1.3 ps at SS (``vo_data[237]``,
+clock-to-output) and 1.1 ps at FF; its output hold figure, shown and not
+judged, is largest on ``scan_out[4]`` (27.9 ps at SS, 14.2 ps at FF). The
+views check: ``SCAN_VIEW PASS: 16 chains, 12777 flops, the same cells in the
+same order as build/vdc/views/vdc.v``.
+
+Release 1.2 is therefore not signed off: no sign-off run passed, and
+``signoff run --release`` was not run. Release 1.1 (cf714c4) stays the last
+signed-off release.
 
 Stages
 ------
@@ -74,7 +139,10 @@ route check              01:21                             pass 4; check_drc 395
                                                            raw, 2 beside a trunk; 2 nets
                                                            laid again, 0 router markers,
                                                            392 raw after, 0 beside a trunk
-«later stages»
+route check             03:10                             pass 5; 2 nets laid again under
+                                                           2 obstructions, 0 router
+                                                           markers; 393 raw after, 1
+                                                           beside a trunk: the same
 ======================== ======= ======== ======== ======= ==============================
 
 The route stage's checks printed::
@@ -212,22 +280,97 @@ runs again. It judges nothing and reports both raw counts. Pass 4::
    trunk wires: opcodes and checksum 189840 e4402056ff71facce8c763f34e1d81ce, then 189840 e4402056ff71facce8c763f34e1d81ce
    check_drc after: 392 markers on the whole block, 0 of them between a trunk net and a signal net
 
-«pass 4 results»
+That did not remove the marker: pass 4's sign-off failed routing on the
+same corner spacing at the same place, and ``drt::check_drc`` on a 20 um box
+around it in pass 4's written database found it too. The router had laid
+``net28772`` again where it was; the check in the same process after the
+router did not report it. Commit ce593d4 (with the fix of 4ee172d) gives
+each marker between a trunk net and a signal net a routing obstruction on
+its layer, 0.05 um beyond the marker, while the router lays the signal nets
+again, removes the obstructions, and runs the second check in a process of
+its own on the written database.
+
+Pass 5::
+
+   check_drc before: 395 markers on the whole block, 2 of them between a trunk net and a signal net
+     Corner Spacing on M5 at 274.0560 76.3950 274.0800 76.4280: net28772, clknet_6_47__leaf_clk_regs
+     Lef58EolKeepOut on M4 at 169.5710 20.6160 169.5710 20.6400: net28898, clknet_6_32__leaf_clk_regs
+   wires cleared on 2 signal nets: net28772, net28898
+   routing obstructions: 2, one a marker
+   router: 0 markers
+   trunk wires: opcodes and checksum 189840 e4402056ff71facce8c763f34e1d81ce, then 189840 e4402056ff71facce8c763f34e1d81ce
+   check_drc after: 393 markers on the whole block, 1 of them between a trunk net and a signal net
+     Corner Spacing on M5 at 274.0560 76.3950 274.0800 76.4280: net28772, clknet_6_47__leaf_clk_regs
+
+The marker stayed. An odb session on pass 5's ``5_3_route_check.odb`` read
+the wires around it: the trunk runs on M5 at x 274.044 um from y 75.792 to
+76.368 um, where a VIA56 takes it up to M6, and ``net28772`` lands a VIA45
+at (274.092, 76.476) um, one M5 track east and 108 nm above the trunk's via,
+from M4 pieces at y 76.188 and 76.476 um. The marker is the corner between
+the trunk's via pad and that via's M5 pad. The router laid ``net28772`` in
+the same place although the obstruction covered that pad; why it did not
+keep out of the obstruction was not found. Not tried: a blockage of the
+whole M5 track, laying the trunk's pin access again, or moving a cell of
+``net28772`` (its driver ``_083286_`` and loads ``output28773`` and
+``_119586_``). No sign-off ran on pass 5.
 
 Trunk wires after the route stage
 ---------------------------------
 
-«trunk wires»
+``flow/trials/trunk_wires_kept.tcl`` (one process a database, one thread),
+which digests the trunk nets' wires as the route stage does, in name
+order::
+
+   trunk wires of build/vdc/5_route.odb: 364 trunk nets, names d0803fec5185bcd8172d1843ecc7b3dd, wires 189840 bf86e26b25ed88a3fa8eb90f386f71b9, FIXED 364
+   trunk wires of build/vdc/5_2_eco.odb: 364 trunk nets, names d0803fec5185bcd8172d1843ecc7b3dd, wires 189840 bf86e26b25ed88a3fa8eb90f386f71b9, FIXED 364
+   trunk wires of build/vdc/5_3_route_check.odb: 364 trunk nets, names d0803fec5185bcd8172d1843ecc7b3dd, wires 189840 bf86e26b25ed88a3fa8eb90f386f71b9, FIXED 364
+   trunk wires of build/vdc/6_final.odb: 364 trunk nets, names d0803fec5185bcd8172d1843ecc7b3dd, wires 189840 bf86e26b25ed88a3fa8eb90f386f71b9, FIXED 364
+
+The first two lines are of pass 3's databases and the last two of pass 4's;
+the post-route stage, the route check and the fill left the trunk wires as
+the signal route left them. The route check compares the digest around its
+own route and stops if it changes; the post-route stage does not.
+Pass 5's route check printed the same trunk digest before and after its
+route (189840 e4402056ff71facce8c763f34e1d81ce); the trial was not run on
+pass 5's databases.
+
+``flow/trials/access_lengths.sh`` on pass 3's final database::
+
+   pin access below M6: 7723 pieces, 613.4 um in all, longest 2.520 um
+   pin-access pieces longer than the allowance: 29, 41.8 um in all
+     clknet_6_46__leaf_clk_regs M3 2.520 um at (261.648 63.396)
+     clknet_6_46__leaf_clk_regs M3 2.250 um at (262.152 68.256)
+     clknet_4_10__leaf_g_lane\[1\].u_lane.gated_clk M3 1.890 um at (255.816 49.716)
+     clknet_6_41__leaf_clk_regs M3 1.890 um at (272.700 31.626)
+     clknet_6_10__leaf_clk_regs M2 1.836 um at (140.472 10.476)
+
+So 29 of the 7,723 pieces that the clock-layer report takes as pin access
+are longer than 1 um, up to 2.520 um; none was read one by one.
 
 Read-only sessions
 ------------------
 
-«read-only»
+While the sign-off runs went on, sessions read the build without writing to
+its databases: the trials above, ``flow/trials/pin_table.py`` on pass 3's
+and pass 4's ``vdc.lef`` (the pin table of the integration notes,
+unchanged), ``flow/trials/scan_en_latency.tcl`` at both corners on pass 4's
+views (574.3 ps at SS, 345.2 ps at FF, to the asynchronous clear of
+``axi_arvalid``), ``drt::check_drc`` on the whole routed database before
+and after the post-route stage (pass 3) and on a box around the marker
+(pass 3 and pass 4), and an odb session that read the tie cells' places in
+pass 4's final database (``_155295_`` at (139.59, 173.07) um, between the
+tag memories).
 
 CI
 --
 
-«ci»
+``.ci/run`` on a fresh clone of 6b91562 with an empty HOME (``FLOW_HOME``
+and ``PYTHON_EXE`` passed on) and 8 threads passed in 26 min 42 s, beside
+pass 3's post-route stages on 12 threads (lock N/A in a clone with no lock
+folder beside it; design, bench, coverage, mutants, placement, the floorplan
+checks, the scan check, exceptions, constrained and sdc pass). The commits
+after it change only the post-route stages, which CI does not run, and
+records. ``.ci/run`` was not run alone this session.
 
 Layout
 ------
@@ -237,4 +380,6 @@ Layout
 The final database, cropped to the die and the legend: the ten SRAMs in
 blue, registers coloured by unit as the legend gives, other cells grey,
 drawn by ``flow/layout_boxes.tcl`` and ``runs/readme_picture.py``.
-«picture note»
+The picture, drawn again from pass 3's final database at 900 pixels, is the
+same file byte for byte as the one drawn from the first pass: the tie
+cells and the relaid nets lie below a pixel.
