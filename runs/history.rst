@@ -363,5 +363,6 @@ not on the commits after 75783e7, which change only records and documents.
 ``.ci/run`` on a fresh clone of 6b91562 with an empty HOME (``FLOW_HOME`` and
 ``PYTHON_EXE`` passed on) and 8 threads, beside the third pass of the
 release 1.2 run's post-route stages on 12 threads, passed in 26 min 42 s
-(lock N/A). It was not run alone, and not on the later commits, which
-change only post-route stages and records.
+(lock N/A). ``.ci/run`` on a fresh clone of 49335d3, the same way, with only
+a four-thread routing trial in a scratch session beside it, passed in
+19 min 31 s (lock N/A).

@@ -370,7 +370,11 @@ pass 3's post-route stages on 12 threads (lock N/A in a clone with no lock
 folder beside it; design, bench, coverage, mutants, placement, the floorplan
 checks, the scan check, exceptions, constrained and sdc pass). The commits
 after it change only the post-route stages, which CI does not run, and
-records. ``.ci/run`` was not run alone this session.
+records. ``.ci/run`` on a fresh clone of 49335d3, with only a four-thread
+routing trial in a scratch session beside it, passed in 19 min 31 s. That
+trial (net28772 laid again under a 1 um square M5 obstruction round the
+marker, on a copy of pass 5's database) had not ended its pin access after
+20 minutes and was stopped, so it gave no result.
 
 Layout
 ------
