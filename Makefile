@@ -135,9 +135,10 @@ eco: $(BUILD_DIR)/5_2_eco.odb
 
 # design rule check of the routed block, and a route of the nets under its markers
 $(STAMPS)/route_check: $(BUILD_DIR)/5_2_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_2_eco.odb $(PLATFORM_DIR)/platform.tcl flow/common.tcl flow/route_check.tcl,$(VDC_THREADS))
+	$(call stamp,$(BUILD_DIR)/5_2_eco.odb $(PLATFORM_DIR)/platform.tcl flow/common.tcl flow/route.tcl flow/route_check.tcl,$(VDC_THREADS))
 
 $(BUILD_DIR)/5_3_route_check.odb: $(STAMPS)/route_check
+	VDC_ROUTE_CHECK_STEP=before $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/5_3_route_check_before.log > /dev/null
 	VDC_ROUTE_CHECK_STEP=repair $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/5_3_route_check.log > /dev/null
 	VDC_ROUTE_CHECK_STEP=check $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/5_3_route_check_after.log > /dev/null
 

@@ -6,15 +6,19 @@ source [file join [file dirname [info script]] common.tcl]
 # drt::check_drc on the finished wiring finds a spacing error between a trunk wire and a
 # signal wire: in release 1.2's run a corner spacing on M5 between the trunk net
 # clknet_6_47__leaf_clk_regs, at its pin access to a leaf buffer, and the signal net
-# net28772 beside it, which sign-off's routing check failed (runs/release_1_2.rst). Laid
-# again alone, the router put net28772 back in the same place, so each such marker gets a
-# routing obstruction on its layer, 0.05 um wider than the marker on every side, while the
-# router lays the signal nets of the marker again; the obstructions are then removed.
-# In release 1.2's fifth pass the router put net28772 back in the same place under its
-# obstruction too, and the marker stayed; why is not known (runs/release_1_2.rst).
-# The stage runs in two processes (VDC_ROUTE_CHECK_STEP): repair, which ends with the
-# database, and check, which runs check_drc on the written database again, since in the
-# repair's own process check_drc after the router did not see the marker that it had left.
+# net28772 beside it, which sign-off's routing check failed (runs/release_1_2.rst). The
+# router's own check does not report it, so each such marker gets a routing obstruction on its
+# layer, 0.05 um wider than the marker on every side, while the router lays the signal nets
+# of the marker again; the obstructions are then removed.
+# The router keeps the design that it read at its first command in a process and does not
+# see wires cleared or obstructions laid after that: its log reads the design once, at the
+# first check_drc. In release 1.2's fourth and fifth passes check_drc ran before the route in
+# one process; in the fifth the route wrote net28772 back with the same wires, and in the
+# fourth a check_drc after the route in that process did not see the marker
+# (runs/release_1_2.rst). So each router command here runs in a process of its own
+# (VDC_ROUTE_CHECK_STEP): before, which runs check_drc on the ECO's database; repair, which
+# reads that report, clears the wires, lays the obstructions, routes and writes the database;
+# and check, which runs check_drc on the written database.
 # The raw count of check_drc on the whole block, with the block's own fine gcell grid, also
 # holds markers that sign-off's routing check does not report, so the stage judges nothing:
 # it reports the counts, and sign-off judges the routing.
@@ -84,14 +88,20 @@ proc trunk_markers {markers} {
 }
 
 set check_step $::env(VDC_ROUTE_CHECK_STEP)
-if {$check_step eq "check"} {
-  read_db $build_dir/5_3_route_check.odb
-  set check_file $report_dir/5_3_check_drc_after.rpt
+if {$check_step in {before check}} {
+  if {$check_step eq "before"} {
+    read_db $build_dir/5_2_eco.odb
+    set check_file $report_dir/5_3_check_drc_before.rpt
+  } else {
+    read_db $build_dir/5_3_route_check.odb
+    set check_file $report_dir/5_3_check_drc_after.rpt
+  }
+  file delete -force $check_file
   drt::check_drc -output_file $check_file
   set markers [read_markers $check_file]
   lassign [trunk_markers $markers] found nets marker_lines
-  set report [open $report_dir/5_3_route_check.rpt a]
-  foreach line [concat [list "check_drc after: [llength $markers] markers on the whole block, [llength $found] of them between a trunk net and a signal net"] $marker_lines] {
+  set report [open $report_dir/5_3_route_check.rpt [expr {$check_step eq "before" ? "w" : "a"}]]
+  foreach line [concat [list "check_drc $check_step: [llength $markers] markers on the whole block, [llength $found] of them between a trunk net and a signal net"] $marker_lines] {
     puts $report $line
     puts "route check: $line"
   }
@@ -99,19 +109,15 @@ if {$check_step eq "check"} {
   exit
 }
 if {$check_step ne "repair"} {
-  error "VDC_ROUTE_CHECK_STEP is '$check_step', not repair or check"
+  error "VDC_ROUTE_CHECK_STEP is '$check_step', not before, repair or check"
 }
 
 read_db $build_dir/5_2_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lines {}
-set check_file $report_dir/5_3_check_drc_before.rpt
-drt::check_drc -output_file $check_file
-set markers [read_markers $check_file]
-lassign [trunk_markers $markers] found nets marker_lines
-lappend lines "check_drc before: [llength $markers] markers on the whole block, [llength $found] of them between a trunk net and a signal net"
-set lines [concat $lines $marker_lines]
+# the markers of the check before, which ran in its own process
+lassign [trunk_markers [read_markers $report_dir/5_3_check_drc_before.rpt]] found nets marker_lines
 
 set cleared 0
 foreach name $nets {
@@ -158,7 +164,7 @@ if {![design_is_routed]} {
   error "unrouted nets after the route check"
 }
 
-set report [open $report_dir/5_3_route_check.rpt w]
+set report [open $report_dir/5_3_route_check.rpt a]
 foreach line $lines {
   puts $report $line
   puts "route check: $line"
