@@ -13,11 +13,11 @@ vdc,die_area_um2,49224
 vdc,excepted_endpoints,2520
 vdc,exceptions,8
 vdc,hit_vertices_per_lane_cycle,1
-vdc,hold_slack_ns,0.005774
+vdc,hold_slack_ns,0.005675
 vdc,max_delays_ns,10.943
 vdc,period_ns,0.943
 vdc,power_mw,130.275
-vdc,setup_slack_ns,0.005146
+vdc,setup_slack_ns,0.003928
 vdc,synth_cells,86491
 vdc,timed_endpoints,54604
-vdc,wire_length_um,883362
+vdc,wire_length_um,883365
