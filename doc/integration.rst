@@ -10,15 +10,12 @@ copy into ``build/vdc/views/`` from the final database, and the README lists
 them (section Hand-off views).
 
 Figures that depend on a run are collected in tables marked *release run*.
-They come from the release 1.2 run (``runs/release_1_2.rst``, passes of
-``make signoff`` in one build folder): from the sign-off output, own checks
-and hand-off set of its fourth pass (commit cf84682), as each table says.
-Its fifth pass (commit 4ee172d) laid two signal nets again beside a clock
-trunk, and none of these figures was measured on it. The release 1.2 layout
-is not signed off: sign-off's routing check fails on one marker (section
-Open items). Release 1.1's figures, of the last signed-off layout, are in
-``runs/release_1_1.rst``. Where a figure of release 1.1 differs,
-the text gives both. The README gives the state of sign-off; the open items
+They come from release 1.2 (``runs/release_1_2.rst``, passes of ``make
+signoff`` in one build folder): from the sign-off output, own checks and
+hand-off set of its sixth pass (commit 2b36bca), which the release sign-off
+from commit 76d42ff judged, as each table says. Release 1.1's figures are in
+``runs/release_1_1.rst``. Where a figure of release 1.1 differs, the text
+gives both. The README gives the state of sign-off; the open items
 that reach the chip are listed at the end.
 
 Outline
@@ -433,12 +430,8 @@ Open items of release 1.2
 These items of the release run concern the chip. The README lists the whole
 state of sign-off.
 
-- The layout is not signed off: sign-off's routing check finds one corner
-  spacing on M5 at (274.068, 76.411) um, between a clock trunk's via to M6
-  and a via of the signal net ``net28772`` (``runs/release_1_2.rst``). Every
-  other check passes.
 - The die is 1.586:1, not the specification's 1.6:1 (section Outline).
-- Setup at SS in functional mode holds by +5.15 ps on the worst endpoint
+- Setup at SS in functional mode holds by +3.93 ps on the worst endpoint
   (``u_mshr.axi_araddr[24]``, from ``axi_arready``). Every hold check passes
   at every corner, and the timing models match the block within 1.3 ps.
 - The timing models carry the late clock-to-output only, so the model check

@@ -365,4 +365,7 @@ not on the commits after 75783e7, which change only records and documents.
 release 1.2 run's post-route stages on 12 threads, passed in 26 min 42 s
 (lock N/A). ``.ci/run`` on a fresh clone of 49335d3, the same way, with only
 a four-thread routing trial in a scratch session beside it, passed in
-19 min 31 s (lock N/A).
+19 min 31 s (lock N/A). ``.ci/run`` on a fresh clone of 76d42ff, the
+same way, beside the release 1.2 sign-off (``signoff run --release``),
+passed in 33 min 51 s (lock N/A), over the 20-minute aim with the sign-off
+beside it; it was not run alone.

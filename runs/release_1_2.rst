@@ -6,8 +6,8 @@ flops (commit 35d7b97) on release 1.1's outline (commit cda46f3). The 1.6:1
 die tried first is recorded in ``outline_aspect.rst``.
 
 It was built in one build folder, ``/var/cache/vdc/rel12b_build``, from a
-clean clone, in four passes of ``make signoff VDC_THREADS=12`` and a fifth
-of ``make views VDC_THREADS=12``. The first
+clean clone, in five passes of ``make signoff VDC_THREADS=12`` and one of
+``make views VDC_THREADS=12`` (the fifth). The first
 ran every stage from an empty folder. Each later pass followed a commit that
 changed only the post-route stages, and the content stamps reran only the
 changed stages and those after them; the stamps of synthesis up to the
@@ -28,47 +28,66 @@ pass      commit   stages run                                   end
                                                                 checks and rule reports pass
 5         4ee172d  route check and later, from 02:53, up to     the marker stayed; no sign-off
                    the views                                    run
+6         2b36bca  route check and later, from 04:17            SIGNOFF PASS; rule reports and
+                                                                own checks pass
 ========= ======== ============================================ ===============================
+
+The release sign-off then ran from a checkout of 76d42ff, which adds the
+sixth pass's ``runs/signoff.csv``, with ``build/`` linked to the same build
+folder, and gave SIGNOFF PASS (section Sign-off).
 
 Beside the passes ran, at times, the function checks of ``signoff`` on 3
 cores, ``make check-mutant`` and ``.ci/run`` from other clones (section CI).
 
 Commit 4ee172d differs from ce593d4, whose route check first stopped on a
 script error (its step variable was overwritten by ``flow/route.tcl``), only
-by that fix and by drafts of these documents. Commit f8a9e28 adds
-``runs/signoff.csv`` from the fourth pass's ``--record``; the release
-sign-off was to compare the fifth pass's figures with it (``record``, within
-2%); it was not run, since the fifth pass kept the marker.
+by that fix and by drafts of these documents. Commit f8a9e28 added
+``runs/signoff.csv`` from the fourth pass's ``--record``; commit 76d42ff
+replaces it with the sixth pass's, which the release sign-off compares its
+figures with (``record``, within 2%).
 
 Sign-off
 --------
 
-Pass 4's ``make signoff`` (``signoff run signoff/vdc.toml --record`` in the
+The release sign-off, ``signoff run signoff/vdc.toml --release --out
+build/signoff/vdc-release`` from the checkout of 76d42ff, said::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  routing      6 of 6 items passed, 3544 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS vdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It ran from 06:09 to 07:08, beside ``.ci/run`` on 8 threads (section CI),
+and its figures are pass 6's (``record`` compares 24 of them with
+``runs/signoff.csv`` within 2%). Release 1.2 is signed off at commit
+76d42ff.
+
+Pass 6's ``make signoff`` (``signoff run signoff/vdc.toml --record`` in the
 clone, where lock is N/A since no lock folder lies beside it) said::
 
-   SIGNOFF FAIL vdc (not signed off): 26 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   FAIL  routing      5 of 6 items passed, 3006 s
-         fail rules/Corner_Spacing/M5: 1 in .../signoff/vdc-make/routing/violations.txt: clknet_6_47__leaf_clk_regs and net28772 at 274.068 76.411 um
+   SIGNOFF PASS vdc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  routing      6 of 6 items passed, 3905 s
 
-Every other check passed. Figures of pass 4
-(``build/signoff/vdc-make/report.json``):
+Figures of pass 6 (``build/signoff/vdc-make/report.json``). Between pass 4
+and pass 6 the route check laid two signal nets again and the stages after
+it (fill, GDS, views) ran again (section Post-route changes):
 
-- setup at SS +5.15 ps (``axi_arready`` to ``u_mshr.axi_araddr[24]``), TT
-  +97.1 ps, FF +143.4 ps; hold +9.1 ps at SS, +6.2 ps at TT, +5.8 ps at FF,
-  the same in shift mode; scan shift setup +4.64 ns at SS;
+- setup at SS +3.93 ps (``axi_arready`` to ``u_mshr.axi_araddr[24]``; pass 4
+  +5.15 ps), TT +97.1 ps, FF +143.3 ps; hold +7.9 ps at SS, +6.2 ps at TT,
+  +5.7 ps at FF, the same in shift mode; scan shift setup +4.64 ns at SS;
 - clocks 16 of 16: slew at TT 35.1 ps (limit 60), port-register skew
   21.1 ps at SS (limit 47.2, 930 registers) and 3.2 ps on ``hclk`` (83
   registers), mean arrival of ``clk`` 354.1 ps at SS, 255.7 ps at TT,
   201.5 ps at FF, of ``hclk`` 81.6 ps at SS and 45.7 ps at FF; clock skew
   59.0 ps in sign-off's figure;
 - electrical 13 of 13: 0 pins over at any corner in either mode, worst slew
-  302 ps at SS (limit 320), worst capacitance 17.4 fF (limit 23.04);
+  302 ps at SS (limit 320), worst capacitance 17.35 fF (limit 23.04);
 - IR drop VDD 1.25% (8.76 mV), VSS 1.14% (7.98 mV), both at the west tag
   memory; power 130.3 mW at TT on the workload, 84.9 mW of it in the
   memories;
-- routing: 0 shorts, 0 opens of 97,729 signal nets, 0 nets above M7,
-  883,362 um of wire, and the one corner spacing; DRC 0 on the 101 of 504
-  windows that the deck runs; LVS 7 of 7;
+- routing 6 of 6: 0 violations, 0 shorts, 0 opens of 97,729 signal nets, 0
+  nets above M7, 883,365 um of wire; DRC 0 on the 101 of 504 windows that
+  the deck runs; LVS 7 of 7;
 - bench 16 of 16, hit latency 12, 3,600 vertices in 1,200 cycles at 3
   lanes; coverage lines 100%, branches 99.74%; mutants 100%, control 95%;
   gate-level simulation 24 of 24; equivalence 6 of 6; rtl 7 of 7;
@@ -76,7 +95,7 @@ Every other check passed. Figures of pass 4
 - size: 86,491 cells in sign-off's count of the synthesized netlist, 96,135
   standard cells placed in the final database; die 49,224 um2.
 
-Pass 4's rule reports and own checks (``make rules``, ``make checks``,
+Pass 6's rule reports and own checks (``make rules``, ``make checks``,
 ``CHECKS PASS``)::
 
    PASS: no block shape on reserved M7 tracks in build/vdc/6_final.odb
@@ -95,11 +114,7 @@ The model check's largest judged difference is 1.3 ps at SS (``vo_data[237]``,
 clock-to-output) and 1.1 ps at FF; its output hold figure, shown and not
 judged, is largest on ``scan_out[4]`` (27.9 ps at SS, 14.2 ps at FF). The
 views check: ``SCAN_VIEW PASS: 16 chains, 12777 flops, the same cells in the
-same order as build/vdc/views/vdc.v``.
-
-Release 1.2 is therefore not signed off: no sign-off run passed, and
-``signoff run --release`` was not run. Release 1.1 (cf714c4) stays the last
-signed-off release.
+same order as build/vdc/views/vdc.v``. These lines are the same as pass 4's.
 
 Stages
 ------
@@ -139,10 +154,15 @@ route check              01:21                             pass 4; check_drc 395
                                                            raw, 2 beside a trunk; 2 nets
                                                            laid again, 0 router markers,
                                                            392 raw after, 0 beside a trunk
-route check             03:10                             pass 5; 2 nets laid again under
+route check              03:10                             pass 5; 2 nets laid again under
                                                            2 obstructions, 0 router
                                                            markers; 393 raw after, 1
                                                            beside a trunk: the same
+route check              04:34                             pass 6; the check before in a
+                                                           process of its own; 2 nets laid
+                                                           again under 2 obstructions, 0
+                                                           router markers; 392 raw after,
+                                                           0 beside a trunk
 ======================== ======= ======== ======== ======= ==============================
 
 The route stage's checks printed::
@@ -307,12 +327,44 @@ the wires around it: the trunk runs on M5 at x 274.044 um from y 75.792 to
 76.368 um, where a VIA56 takes it up to M6, and ``net28772`` lands a VIA45
 at (274.092, 76.476) um, one M5 track east and 108 nm above the trunk's via,
 from M4 pieces at y 76.188 and 76.476 um. The marker is the corner between
-the trunk's via pad and that via's M5 pad. The router laid ``net28772`` in
-the same place although the obstruction covered that pad; why it did not
-keep out of the obstruction was not found. Not tried: a blockage of the
-whole M5 track, laying the trunk's pin access again, or moving a cell of
-``net28772`` (its driver ``_083286_`` and loads ``output28773`` and
-``_119586_``). No sign-off ran on pass 5.
+the trunk's via pad and that via's M5 pad. The same session read
+``net28772`` in pass 5's ``5_2_eco.odb``: its wires there are the same as
+after the route check, piece for piece.
+
+Cause. The router reads the design from the database at its first command
+in a process and keeps that copy for later commands: in pass 5's repair log
+it reads the design once (``DRT-0150``), at the ``check_drc`` that ran
+before the route. The route that followed therefore worked on the copy, in
+which ``net28772`` still had its wires and no obstruction lay, and wrote
+the net back as it was. The same holds for pass 4, where the ``check_drc``
+after the route, in that process, did not see the marker either. The
+reading rests on those logs and on the unchanged wires, and on an older
+version of the router's source, which skips reading the design when one is
+loaded; the installed version's source was not read.
+
+Commit 2b36bca runs the check before the repair in a process of its own
+(``VDC_ROUTE_CHECK_STEP=before``); the repair reads that report, clears the
+wires, lays the obstructions and routes, with one router command in its
+process, and the check after runs in a third. Pass 6::
+
+   check_drc before: 395 markers on the whole block, 2 of them between a trunk net and a signal net
+     Corner Spacing on M5 at 274.0560 76.3950 274.0800 76.4280: net28772, clknet_6_47__leaf_clk_regs
+     Lef58EolKeepOut on M4 at 169.5710 20.6160 169.5710 20.6400: net28898, clknet_6_32__leaf_clk_regs
+   wires cleared on 2 signal nets: net28772, net28898
+   routing obstructions: 2, one a marker
+   router: 0 markers
+   trunk wires: opcodes and checksum 189840 e4402056ff71facce8c763f34e1d81ce, then 189840 e4402056ff71facce8c763f34e1d81ce
+   check_drc check: 392 markers on the whole block, 0 of them between a trunk net and a signal net
+
+The repair's log reads the design once, at its route; the router ended its
+first iteration with 11 markers and its last with 0. In pass 6's database
+``net28772`` now climbs to M6 east of the trunk, at x 274.332 um, and comes
+back down to M5 at (274.092, 76.624) um, 256 nm above the trunk's via, so
+its M5 no longer starts beside the trunk's end. Pass 6's sign-off passed
+routing (6 of 6). The post-route stage's retry loop (``flow/eco.tcl``,
+which clears the wires of nets under router markers and routes again in the
+same process) has the same weakness; in this run it did not act, since its
+first route left no marker.
 
 Trunk wires after the route stage
 ---------------------------------
@@ -330,9 +382,14 @@ The first two lines are of pass 3's databases and the last two of pass 4's;
 the post-route stage, the route check and the fill left the trunk wires as
 the signal route left them. The route check compares the digest around its
 own route and stops if it changes; the post-route stage does not.
-Pass 5's route check printed the same trunk digest before and after its
-route (189840 e4402056ff71facce8c763f34e1d81ce); the trial was not run on
-pass 5's databases.
+Pass 5's and pass 6's route checks printed the same trunk digest before
+and after their routes (189840 e4402056ff71facce8c763f34e1d81ce); the trial
+was not run on pass 5's databases. On pass 6's::
+
+   trunk wires of build/vdc/5_3_route_check.odb: 364 trunk nets, names d0803fec5185bcd8172d1843ecc7b3dd, wires 189840 bf86e26b25ed88a3fa8eb90f386f71b9, FIXED 364
+   trunk wires of build/vdc/6_final.odb: 364 trunk nets, names d0803fec5185bcd8172d1843ecc7b3dd, wires 189840 bf86e26b25ed88a3fa8eb90f386f71b9, FIXED 364
+
+So the signed-off layout holds the signal route's trunk wires.
 
 ``flow/trials/access_lengths.sh`` on pass 3's final database::
 
@@ -359,7 +416,12 @@ views (574.3 ps at SS, 345.2 ps at FF, to the asynchronous clear of
 and after the post-route stage (pass 3) and on a box around the marker
 (pass 3 and pass 4), and an odb session that read the tie cells' places in
 pass 4's final database (``_155295_`` at (139.59, 173.07) um, between the
-tag memories).
+tag memories). On pass 6's build: ``pin_table.py`` on ``vdc.lef`` (the same
+table), ``scan_en_latency.tcl`` at both corners (574.3 ps at SS, 345.2 ps at
+FF, to the same pin), ``trunk_wires_kept.tcl`` (above), an odb session that
+read the wires of ``net28772`` and ``net28898`` in pass 5's and pass 6's
+databases, and the layout picture drawn again from pass 6's final database
+(section Layout).
 
 CI
 --
@@ -376,6 +438,10 @@ trial (net28772 laid again under a 1 um square M5 obstruction round the
 marker, on a copy of pass 5's database) had not ended its pin access after
 20 minutes and was stopped, so it gave no result.
 
+``.ci/run`` on a fresh clone of 76d42ff, the same way, beside the release
+sign-off, passed in 33 min 51 s (lock N/A); the commits after it change only
+records and documents.
+
 Layout
 ------
 
@@ -384,6 +450,7 @@ Layout
 The final database, cropped to the die and the legend: the ten SRAMs in
 blue, registers coloured by unit as the legend gives, other cells grey,
 drawn by ``flow/layout_boxes.tcl`` and ``runs/readme_picture.py``.
-The picture, drawn again from pass 3's final database at 900 pixels, is the
-same file byte for byte as the one drawn from the first pass: the tie
-cells and the relaid nets lie below a pixel.
+The picture, drawn again from pass 3's and from pass 6's final databases at
+900 pixels, is the same file byte for byte as the one drawn from the first
+pass: the tie cells lie below a pixel, and the picture draws cells, not
+wires.

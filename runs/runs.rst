@@ -140,10 +140,13 @@ outl_old   35d7b97* placement       -25  -1.8   n/a  n/a      n/a n/a    new RTL
 rel_1_2    cda46f3  global route    -27  -1.48  +7.3 3,732    n/a n/a    clean clone, 12 threads; tree stage -8.7, release_1_2.rst
 rel_1_2    cda46f3  detailed route  n/a  n/a    n/a  3,732    0   n/a    trunks (2 nets repaired), signals 43 min 9 s; trunk wires unchanged
 rel_1_2    cda46f3  post-route rep. +0.2 n/a    +5.8 n/a      0   n/a    extracted -25.3 before; 20 cells added, 279 to SLVT (6.94%), route of 36 nets
-rel_1_2    cda46f3  sign-off        -0.2 -0.0003 n/a 3,732    0   n/a    SIGNOFF FAIL: slew on the tie net of the SETN pins (5 pins), setup 2 endpoints; not signed off
+rel_1_2    cda46f3  sign-off        -0.2 -3e-4  n/a  3,732    0   n/a    SIGNOFF FAIL: slew on the tie net of the SETN pins (5 pins), setup 2 endpoints; not signed off
 rel_1_2p2  c6fa1fa  post-route rep. +5.6 n/a    +5.8 n/a      86  n/a    same build, post-route stages only: far tie pins on new tie cells, swaps aimed at 5 ps; the re-laid tie net left 86 markers; stopped
 rel_1_2p3  6b91562  post-route rep. +5.6 n/a    +5.8 n/a      0   n/a    tie cell moved to its ports; 4 tie cells, 450 cells to SLVT (7.11%), 0 slew violators; route of 41 nets
 rel_1_2p3  6b91562  sign-off        +5.1 0      +5.8 3,732    1   n/a    SIGNOFF FAIL on routing only: 1 corner spacing on M5 beside a trunk (from the signal route); 26 pass
 rel_1_2p4  cf84682  sign-off        +5.1 0      +5.8 3,732    1   25,288 route check laid 2 nets again, marker stayed; SIGNOFF FAIL (26 pass, routing); rule reports and CHECKS PASS
 rel_1_2p5  4ee172d  route check     n/a  n/a    n/a  3,732    1   n/a    the 2 nets under obstructions: marker stayed (check_drc after); views only, no sign-off; release_1_2.rst
+rel_1_2p6  2b36bca  route check     n/a  n/a    n/a  3,732    0   n/a    check before the repair in its own process; the 2 nets laid again under obstructions; 0 markers beside a trunk after (392 raw)
+rel_1_2p6  2b36bca  sign-off        +3.9 0      +5.7 3,732    0   25,288 make signoff 1 h 51 min from the route check: SIGNOFF PASS (27 pass), rule reports and CHECKS PASS
+rel_1_2    76d42ff  release         +3.9 0      +5.7 3,732    0   25,288 signoff --release: SIGNOFF PASS (29 pass, 5 N/A), 59 min; release 1.2, release_1_2.rst
 ========== ======== =============== ==== ====== ==== ======== === ====== ==========================================================

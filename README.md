@@ -15,33 +15,31 @@ The specification, interface, design review and integration notes are in
 
 ![final layout of the release 1.2 run](runs/release_1_2.png)
 
-The final database of the release 1.2 run, which is not signed off (`runs/release_1_2.rst`, drawn by
+The final database of release 1.2 (`runs/release_1_2.rst`, drawn by
 `runs/readme_picture.py`): the ten SRAMs in blue along the north edge,
 registers coloured by unit as the legend gives, other cells grey.
 
 ## Releases
 
-- **1.2 run, not signed off** (`runs/release_1_2.rst`). Its sign-off fails
-  one check, routing, on one corner spacing on M5 between a clock trunk and
-  the signal net `net28772` at (274.068, 76.411) um; every other check of
-  `signoff`, both rule reports and the project's own checks pass (fourth pass,
-  commit cf84682). Laying the net again, also under a routing obstruction
-  (fifth pass, commit 4ee172d), left the marker in place. The handshake outputs of the core's ports
-  (`vi_ready`, `vo_valid`, `axi_arvalid`, `axi_rready`) clear as soon as
-  `rst_n` falls, so no group, result beat or read address is transferred at
-  the next `clk` edge; the testbench's core reset test fails on release 1.1's
-  RTL and passes on this one. The layout was built in one build folder by
-  `make signoff` on 12 threads: every stage from commit cda46f3, then the
-  post-route stages again after four flow changes, the last at commit
-  4ee172d (the stages before them were unchanged). The post-route stage now
-  gives each constant pin far from its tie cell a tie cell of its own, and
-  aims its threshold-voltage swaps at 5 ps of setup slack; a new route check
-  stage lays again the signal nets that `drt::check_drc` finds too close to a
-  clock trunk, which did not clear the one marker. The outline stays release 1.1's die, whose 1.586:1 misses the
-  specification's 1.6:1 and is listed as open: a 1.6:1 die of the same area
-  missed setup by 116 ps after placement (`runs/outline_aspect.rst`; its flow
-  is commit 35d7b97, outside the release).
-- **1.1**, commit cf714c4, the last signed-off release: SIGNOFF PASS with
+- **1.2**, commit 76d42ff: SIGNOFF PASS with `--release` (29 pass, 5 not
+  applicable), both rule reports and every own check passing
+  (`runs/release_1_2.rst`). The handshake outputs of the
+  core's ports (`vi_ready`, `vo_valid`, `axi_arvalid`, `axi_rready`) clear as
+  soon as `rst_n` falls, so no group, result beat or read address is
+  transferred at the next `clk` edge; the testbench's core reset test fails
+  on release 1.1's RTL and passes on this one. The layout was built in one
+  build folder by `make signoff` on 12 threads: every stage from commit
+  cda46f3, then the post-route stages again after five flow changes, the
+  last at commit 2b36bca (the stages before them were unchanged). The
+  post-route stage gives each constant pin far from its tie cell a tie cell
+  of its own and aims its threshold-voltage swaps at 5 ps of setup slack; the
+  route check stage lays again, under a routing obstruction, the signal nets
+  that `drt::check_drc` finds too close to a clock trunk. The outline stays
+  release 1.1's die, whose 1.586:1 misses the specification's 1.6:1 and is
+  listed as open: a 1.6:1 die of the same area missed setup by 116 ps after
+  placement (`runs/outline_aspect.rst`; its flow is commit 35d7b97, outside
+  the release).
+- **1.1**, commit cf714c4: SIGNOFF PASS with
   `--release`, both rule reports passing (`runs/release_1_1.rst`). It transfers a handshake at the `clk`
   edge after `rst_n` falls.
 - **1.0**, commit 079ba67: SIGNOFF PASS with `--release`
@@ -51,23 +49,24 @@ registers coloured by unit as the legend gives, other cells grey.
 
 ## Targets and results
 
-Figures of the release 1.2 run `rel_1_2`, not signed off: the sign-off,
-rule reports and own checks of its fourth pass (make signoff in one build
-folder, that pass from cf84682; `runs/release_1_2.rst`). Release 1.1's
-figures are in `runs/release_1_1.rst`, earlier runs in `runs/runs.rst`.
+Figures of release 1.2: the sign-off, rule reports and own checks of the
+release 1.2 run's sixth pass (make signoff in one build folder, that pass
+from 2b36bca), and the release sign-off from commit 76d42ff on the same build
+(`runs/release_1_2.rst`). Release 1.1's figures are in
+`runs/release_1_1.rst`, earlier runs in `runs/runs.rst`.
 
-| target | specification | release 1.2 run, fourth pass |
+| target | specification | release 1.2 |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | setup +5.15 ps in functional mode (worst `u_mshr.axi_araddr[24]`, from `axi_arready`); TT +97.1 ps, FF +143.4 ps |
-| core clock by stage | 943 ps | -24.7 ps placed, -8.7 after the tree, -26.8 after global route, -25.3 on extracted parasitics, +5.6 after the post-route stage |
-| scan shift | 100 MHz | setup +4.64 ns and hold +9.1 ps at SS in `shift` mode |
-| hold | 0 ps at FF | +5.8 ps at FF, the worst at any corner in both modes |
+| core clock at SS, 0.63 V, 100 C | 943 ps | setup +3.93 ps in functional mode (worst `u_mshr.axi_araddr[24]`, from `axi_arready`); TT +97.1 ps, FF +143.3 ps |
+| core clock by stage | 943 ps | -24.7 ps placed, -8.7 after the tree, -26.8 after global route, -25.3 on extracted parasitics, +5.6 after the post-route stage, +3.93 in sign-off after the route check |
+| scan shift | 100 MHz | setup +4.64 ns and hold +7.9 ps at SS in `shift` mode |
+| hold | 0 ps at FF | +5.7 ps at FF, the worst at any corner in both modes |
 | uncertainty, port budgets, derates | 28/8 ps, 380/500/1250 ps, 5% | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 |
 | outline and start utilization | 1.6:1, 48%, die at most 49,250 um2 | **die 1.586:1 (open)**, core 1.601:1, 48.14% (die 279.442 x 176.151 um, 49,224 um2) |
 | size | 90,000 cells planned, at most 135,000 | 86,491 synthesized (sign-off's count), 96,135 standard cells in the final database |
 | signal and supply layers | M1 to M7, M8 and M9 | 0 nets above M7, 0 supply nets above M9 |
 | global route overflow | none | **3,732 edges (open)** |
-| detailed route | clean | router 0 markers; sign-off routing **1 corner spacing on M5 beside a clock trunk (open)**, 0 shorts, 0 opens of 97,729 signal nets |
+| detailed route | clean | router 0 markers; sign-off routing 6 of 6: 0 violations, 0 shorts, 0 opens of 97,729 signal nets |
 | reserved M7 tracks | no block shape | report PASS |
 | clock wire above leaf buffers | M6 and M7 only | report PASS: all trunk wire of 364 nets on M6 and M7 apart from pin access within 1 um of a pin |
 | core clock skew | 80 ps | own check 61.3 ps at SS, 45.0 ps at FF over 12,700 sinks; port-register skew 21.1 ps at SS (at most 47.2) |
@@ -81,14 +80,12 @@ figures are in `runs/release_1_1.rst`, earlier runs in `runs/runs.rst`.
 | DRC, LVS | SIGNOFF PASS | DRC 0 on the 101 of 504 windows that the deck runs; LVS 7 of 7 |
 | timing models | within 5 ps (integration notes) | `make check-model` PASS, largest judged difference 1.3 ps |
 | power | estimate | 130.3 mW at TT on the testbench's workload, 84.9 mW of it in the memories |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in `make signoff` (26 pass, routing fails); `--release` not run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (27 pass); SIGNOFF PASS with `--release` from commit 76d42ff (29 pass, 5 N/A) |
 
 ## Closed and open
 
-Release 1.1 (cf714c4) is the last signed-off release. In the release 1.2
-run, every target in the table is met except the routing marker, the
-overflow and the die's aspect; every check of `signoff` passes except
-routing; the project's own checks (`make checks`: reset X, scan shift through
+In release 1.2 every target in the table is met except the overflow and the
+die's aspect; every check of `signoff` passes; the project's own checks (`make checks`: reset X, scan shift through
 16 chains of 12,777 flops, clock skew, SLVT share, outline, timing models)
 and both rule reports pass; and the design review's items are closed except
 R4. The surviving control mutant is proven equal at the ports by `make
@@ -98,12 +95,6 @@ is frozen at f5259e4 with six changes after freeze, each with its reason
 
 Open, with figure and cause:
 
-- **Release 1.2 not signed off**: sign-off's routing check finds one corner
-  spacing on M5 between the trunk `clknet_6_47__leaf_clk_regs`, at its via
-  to M6, and a via of `net28772` one track east. The signal route made it
-  and did not count it; the route check laid the net again twice, the second
-  time under a routing obstruction, and the router put it back in the same
-  place (`runs/release_1_2.rst`, with the wires read around it).
 - **Outline aspect**: the die is 1.586:1 against 1.6:1 (`outline_aspect` in
   `signoff/pending`; the floorplan check reports it as open while that row
   stands). Keeping the wide advance drivers beside their inputs on a 1.6:1
@@ -113,7 +104,8 @@ Open, with figure and cause:
   two thirds lay in the lane band, where the memory row's read and fill buses
   meet the crossbar and the lanes. Detailed routing ends with no marker of the
   router's in spite of it. Three attempts missed (`runs/history.rst`).
-- **Setup margin at SS** is thin (+5.15 ps), and placements move by 20 to
+- **Setup margin at SS** is thin (+3.93 ps; +5.15 ps in the fourth pass,
+  before the route check laid two nets again), and placements move by 20 to
   100 ps with small netlist or outline changes (`runs/outline_aspect.rst`),
   so any change before the post-route stage needs a new full pass and
   sign-off.
@@ -122,9 +114,13 @@ Open, with figure and cause:
   a trunk that it did not count and that sign-off's routing check found. The
   route check stage (`flow/route_check.tcl`) runs `drt::check_drc` on the
   whole block and lays the signal nets of markers beside a trunk again under
-  an obstruction. Its raw count on the whole block (392 to 395 markers) holds
-  markers that sign-off's routing check does not report, and they were not
-  read one by one; only sign-off judges the routing.
+  an obstruction, each router command in a process of its own, since the
+  router keeps the design that it read first in a process. Its raw count on
+  the whole block (392 to 395 markers) holds markers that sign-off's routing
+  check does not report, and they were not read one by one; only sign-off
+  judges the routing. The post-route stage's retry after router markers
+  (`flow/eco.tcl`) clears wires and routes again in the same process, so it
+  would not see the cleared wires; it did not act in this run.
 - **Tie cells**: synthesis still maps every constant to one tie-high and one
   tie-low cell; the post-route stage gives far cell pins their own tie cells,
   but the constant output ports stay on long nets (the tie-low cell at
@@ -133,7 +129,7 @@ Open, with figure and cause:
 - **Timing models' hold on outputs**: the models carry the late clock-to-output
   only, so `make check-model` shows the output hold figure without judging it
   (overstated by up to 27.9 ps at SS and 14.2 ps at FF, on `scan_out[4]`, in
-  the release 1.2 run's fourth pass). The chip adds 40 ps to the hold
+  release 1.2). The chip adds 40 ps to the hold
   requirement of each path from a block output, or times the copies flat
   (integration notes, section Timing model).
 - **Estimates**: power, IR drop and every path through an SRAM rest on the
