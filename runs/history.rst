@@ -368,4 +368,6 @@ a four-thread routing trial in a scratch session beside it, passed in
 19 min 31 s (lock N/A). ``.ci/run`` on a fresh clone of 76d42ff, the
 same way, beside the release 1.2 sign-off (``signoff run --release``),
 passed in 33 min 51 s (lock N/A), over the 20-minute aim with the sign-off
-beside it; it was not run alone.
+beside it; it was not run alone. On a fresh clone of 2e4abce, which changes only
+records and documents after 76d42ff, with nothing else running, it passed in
+21 min 5 s (lock N/A).

@@ -439,8 +439,9 @@ marker, on a copy of pass 5's database) had not ended its pin access after
 20 minutes and was stopped, so it gave no result.
 
 ``.ci/run`` on a fresh clone of 76d42ff, the same way, beside the release
-sign-off, passed in 33 min 51 s (lock N/A); the commits after it change only
-records and documents.
+sign-off, passed in 33 min 51 s (lock N/A). On a fresh clone of 2e4abce,
+which changes only records and documents after 76d42ff, with nothing else
+running, it passed in 21 min 5 s (lock N/A).
 
 Layout
 ------
